@@ -89,3 +89,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 1.5
+
+# Outline at RTL freeze: die 290.41 x 193.59 um (3:2), core at 56%
+# utilization of cells, taps and macros.
+[[goal]]
+figure = "die_area_um2"
+max = 56250

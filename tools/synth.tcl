@@ -34,11 +34,13 @@ set_design_rules -same_polarity
 # The netlist build optimises across the units' borders and still groups most cells into their units. The
 # units build keeps the plan's units apart, each built in place with the timing of the whole design, so
 # its counts by unit are exact. The borders cost timing on the decode loop, so that netlist is not used.
+# In both builds the reset synchronizers and the two-flop synchronizers keep their borders, so that a reset
+# bypass stays a multiplexer after the second flop and no logic joins a synchronizer's stages.
 if {$build eq "netlist"} {
-  set_keep_hierarchy -all -across
+  set_keep_hierarchy -all -across ed_reset_sync* ed_sync*
 } else {
   set units {ed_stream_in ed_output ed_range_decoder ed_syntax_sequencer ed_bit_window ed_cdf_store
-    ed_level_map ed_context_model ed_apb_regs ed_tap ed_mbist ed_reset_sync
+    ed_level_map ed_context_model ed_apb_regs ed_tap ed_mbist ed_reset_sync ed_sync
     ed_sram_256x128 ed_sram_64x256 ed_sram_256x64}
 
   # Given as patterns, so a unit that the top does not instantiate yet only warns.

@@ -178,9 +178,23 @@ The block has one supply, VDD, and one ground, VSS. Signals route on M2 to
 M7, and M8 and M9 carry power only. The abstract gives VDD and VSS as
 vertical straps on M9, 1.6 um wide.
 
-The plan places the bumps in a 50 um array centred on the die, VDD and VSS
-alternating as a checkerboard, each fed over its footprint from the M9
-straps. The level above must supply the block at those bumps.
+The plan places the bumps in a 50 um array of 6 columns and 4 rows centred
+on the die, VDD and VSS alternating as a checkerboard, each fed over its
+16 um pad footprint from the M9 straps. The level above must supply the
+block at those bumps, so the block is placed by this rule:
+
+* The SoC's 50 um bump grid runs over the whole outline, with a bump at
+  (20.205 + 50i, 21.795 + 50j) um in the block's coordinates, i = 0 to 5
+  and j = 0 to 3.
+* The bump at (20.205, 21.795) um is VDD, and the nets alternate as a
+  checkerboard from there.
+* The block is placed R0. Mirrored in either direction the array lands on
+  itself with VDD and VSS swapped, because it has an even count of columns
+  and of rows.
+
+The static drop that the sign-off reports is computed with the supply
+entering at exactly those pads. A block placed off this grid has its bumps
+elsewhere, and its drop is then not covered by the sign-off.
 
 The specification limits static drop to 3% per rail at 1.25 times the
 larger of the dense-decode workload and a full BIST run. Drops of

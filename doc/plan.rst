@@ -462,9 +462,21 @@ and the two copies of a tile abut on their edges without pins.
    |Ls0|chA|  M0  |ch2|C2_0|C1_0|ch3|C1_1|C2_1|ch4|  M1  |chB|Ls1|
     MY        MY        R0   MY       R0   MY        R0       R0
 
-``Ls`` is a tile's two level lines stacked (84 um), ``M`` its mode bank and
-``C1`` and ``C2`` its copies read for stage 1 and for the candidates. The
-stacks stand flush with the west and east core edges.
+``Ls`` is a tile's two level lines stacked (84.19 um), ``M`` its mode bank
+and ``C1`` and ``C2`` its copies read for stage 1 and for the candidates.
+The stacks stand flush with the west and east core edges.
+
+The two macros of a stack stand 0.192 um apart, four M4 tracks. The level
+line's lowest signal pin (``rd_out[0]``) lies 0.048 um above its foot, and
+its whole outline is an M4 obstruction, which counts as wide metal. The
+layer's spacing table asks 0.072 um between wide metal and a minimum-width
+wire, so the upper macro's first pin would sit 0.024 um too close to the
+lower macro if they abutted, and the router left a spacing fault at each
+stack. One track (0.096 um clear) meets the table. We take four, so that
+the end-of-line keep-out (0.048 um) and the corner spacing of the wire and
+via at that pin also stay clear of the lower macro, and the gap keeps the
+upper macro's pins on the M4 grid. The stack then ends 88.5 um above the die
+edge with its halo, under the side pins' floor at 90 um.
 
 The macros take 166.8 um of the width, and the five channels share the
 rest, about 124 um on the latest outline, in proportion to the pins facing
@@ -526,12 +538,37 @@ Power grid
 Signals use M1 to M7, and M8 and M9 carry power only.
 
 * Cell rails on M1 and M2 follow the rows.
-* Straps on M5 and M6 join the rails.
-* A mesh on M7, M8 and M9 reaches the bumps.
-* Over each macro a macro grid joins its M4 supply pins to the straps.
+* Straps on M5 and M6 join the rails, every 5.4 um.
+* M7 straps every 10.8 um, and M8 and M9 straps of 1.6 um in VDD and VSS
+  pairs every 6.25 um (an eighth of the bump pitch), form the mesh that
+  reaches the bumps.
+* Over each macro a macro grid joins its M4 supply pins to M5 straps every
+  2.7 um, and these reach M6 and M7.
+* The level-line macros have wider M5 straps (0.216 um) and M7 straps of
+  their own every 5.4 um, joined to M8.
 
 The bumps form a 50 um array centred on the die, VDD and VSS alternating as
-a checkerboard, and each bump is fed over its footprint from the M9 straps.
+a checkerboard, and each bump is fed over its pad footprint (16 um) from the
+M9 straps.
+
+The array's alignment to the die is chosen so that the die holds the most
+bumps. With a pad of width p on a pitch P, a die of width W holds
+floor((W − p) / P) + 1 columns whose pads lie wholly on it, and the same
+holds for rows. On the frozen die of 290.41 x 193.59 um that is 6 columns
+and 4 rows, 24 bumps, against 5 x 3 with a bump at the die's centre. The
+array is centred, so the die's centre falls midway between four bumps. The
+outer bumps then stand 20.2 um from the west and east edges and 21.8 um
+from the south and north edges, at (20.205 + 50i, 21.795 + 50j) um for
+i = 0 to 5 and j = 0 to 3. VDD is at the south-west bump, so each
+lower corner, where the level-line stacks draw their current, has a bump of
+each net within 50 um. Over a pad, 16 um wide, two or three M9 straps of the
+pad's own net pass at any offset, because the pairs repeat every 6.25 um.
+
+This rests on one assumption: the level above has a uniform 50 um bump grid
+over the block's whole outline, whose VDD and VSS alternate as a
+checkerboard, and it can place the block so that a VDD bump falls at
+(20.205, 21.795) um in the block's coordinates. The rule for the SoC is in
+the integration notes, section Power.
 
 The limit is 3% per rail at 1.25 times the larger of the dense-decode
 workload and a full BIST run, with 3 mW for each enabled macro. A BIST run

@@ -142,9 +142,10 @@ foreach group $macro_row width $group_width channel $channel_pins {
     set inst [find_macro $block $name]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set top [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$top + $stack_gap}]
   }
-  lappend macro_top $y
+  lappend macro_top $top
   puts [format "%-5s x %8.3f  width %6.2f  pins facing %s" $label $x $width $side]
   if {$channel ne ""} {
     set x [expr {$x + $width + $free_width * $channel / $all_channel_pins}]

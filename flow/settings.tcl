@@ -19,9 +19,9 @@ set aspect_ratio 1.5                   ;# core and die width over height
 # the target.
 set growth_after_scan 0.08
 
-# Empty while the core follows the netlist. Once the RTL is frozen it holds
-# the core's width and height in um, a whole number of sites and rows.
-set frozen_core {}
+# The core's width and height in um at RTL freeze, a whole number of sites
+# and rows. Empty while the core follows the netlist.
+set frozen_core {283.932 189.270}
 
 # The margins are 8 rows high (2.16 um, a multiple of both the row and the M4
 # pitch) and 1.5 times that wide, so die and core keep the same aspect ratio.
@@ -34,6 +34,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25                    ;# the kit allows 30 um from a tap
 set row_min_width 14                   ;# shorter rows beside macros get no tap
 set macro_halo 2.16                    ;# 8 rows, as the core margin
+set stack_gap 0.192                    ;# 4 M4 tracks between the macros of a stack
 
 # Macro row along the south edge, west to east, with the side on which each
 # macro's pins face its channel. A stack is two macros one above the other.
@@ -66,6 +67,9 @@ set m7_strap {0.544 10.8}              ;# width, pitch of two M6 straps
 set bump_pitch 50.0
 set top_strap_width 1.6                ;# M8 and M9, wide against M9's 0.4 ohm a square
 set macro_strap {0.12 2.7}             ;# M5 width and pitch (10 rows) over each macro
+set line_master fakeram_256x64
+set line_macro_strap {0.216 2.7}       ;# M5, the next width in the layer's table
+set line_macro_m7_strap {0.544 5.4}    ;# M7 width and pitch
 # Default via arrays between M6 and M7 break the deck's V6 spacing (45 nm),
 # and those between M8 and M9 fail the GDS check, so their cuts are spread.
 set cut_pitch_m6_m7 0.078

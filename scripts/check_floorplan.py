@@ -79,6 +79,7 @@ def main():
     boxes = {name: ld.box(component, masters[component.master]) for name, component in blocks.items()}
     row = [ld.tcl_list(group) for group in ld.tcl_list(settings["macro_row"])]
     faults = []
+    stack_gap = float(settings["stack_gap"])
     group_x = []
     placed_names = set()
     for label, instances, side in row:
@@ -101,9 +102,9 @@ def main():
                 faults.append(f"{name} is {component.orient}, {label} needs {want}")
             if component.status not in ("FIXED", "FIRM"):
                 faults.append(f"{name} is {component.status}")
-            if abs(boxes[name][1] - bottom) > 0.01:
-                faults.append(f"{name} stands at y {boxes[name][1]:.3f}, not on the row at {bottom:.3f}")
-            bottom = boxes[name][3]
+            if abs(boxes[name][1] - bottom) > 0.001:
+                faults.append(f"{name} stands at y {boxes[name][1]:.3f}, not at {bottom:.3f}")
+            bottom = boxes[name][3] + stack_gap
             if abs(boxes[name][0] - boxes[names[0]][0]) > 0.01:
                 faults.append(f"{name} is not above {names[0]}")
         group_x.append((label, min(boxes[name][0] for name in names), max(boxes[name][2] for name in names)))
@@ -124,7 +125,8 @@ def main():
             if name < other and ld.overlaps(outline, other_outline):
                 faults.append(f"{name} overlaps {other}")
     report.result("macros", not faults, "; ".join(faults[:6]) if faults else
-                  f"{len(blocks)} macros in {len(row)} groups, west to east, R0 or MY as their pins face")
+                  f"{len(blocks)} macros in {len(row)} groups, west to east, R0 or MY as their pins face, "
+                  f"stacked {stack_gap:.3f} um apart")
 
     # CHANNELS AND KEEP-OUTS
     faults = []

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the supply feed points of the bump array for static IR analysis.
 
-The bumps form an array on a square pitch centred on the die, VDD and VSS
-alternating as a checkerboard with VDD at the centre. Each bump feeds the M9
+The bumps form the largest array on a square pitch that the die holds,
+centred on the die, VDD and VSS alternating as a checkerboard with VDD at the
+south-west bump. Each bump feeds the M9
 straps of its own net that pass under its pad, at points spaced along each
 strap within the pad.
 """
@@ -67,14 +68,17 @@ def main():
     half = arguments.pad / 2
 
     # BUMPS
-    # Every bump whose pad lies wholly on the die.
-    reach_x = math.floor((die_um[2] - centre_x - half) / arguments.pitch)
-    reach_y = math.floor((die_um[3] - centre_y - half) / arguments.pitch)
+    # As many columns and rows as the die holds with every pad on it, centred
+    # on the die, VDD at the south-west bump.
+    columns = math.floor((die_um[2] - die_um[0] - arguments.pad) / arguments.pitch) + 1
+    rows = math.floor((die_um[3] - die_um[1] - arguments.pad) / arguments.pitch) + 1
+    first_x = centre_x - (columns - 1) * arguments.pitch / 2
+    first_y = centre_y - (rows - 1) * arguments.pitch / 2
     bumps = []
-    for column in range(-reach_x, reach_x + 1):
-        for row in range(-reach_y, reach_y + 1):
+    for column in range(columns):
+        for row in range(rows):
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            bumps.append((net, centre_x + column * arguments.pitch, centre_y + row * arguments.pitch))
+            bumps.append((net, first_x + column * arguments.pitch, first_y + row * arguments.pitch))
 
     # FEED POINTS
     points = {"VDD": [], "VSS": []}
@@ -98,7 +102,8 @@ def main():
     with open(arguments.output, "w") as handle:
         handle.write(f"# python3 scripts/power_sources.py --def {arguments.def_file} --pitch {arguments.pitch:g} "
                      f"--pad {arguments.pad:g} --step {arguments.step:g} --output {arguments.output}\n")
-        handle.write(f"# {len(bumps)} bumps on a {arguments.pitch:g} um pitch, pads {arguments.pad:g} um wide\n")
+        handle.write(f"# {columns} x {rows} bumps on a {arguments.pitch:g} um pitch from ({first_x:.3f}, {first_y:.3f}) um, "
+                     f"pads {arguments.pad:g} um wide\n")
         handle.write("[power]\n")
         for net in ("VDD", "VSS"):
             handle.write(f"sources.{net} = [\n")

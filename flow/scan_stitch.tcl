@@ -223,11 +223,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # SCAN ENABLE TREE
-# Every SE pin hangs on scan_en. The pins are grouped by place, a buffer at
-# the middle of each group drives it, and the buffers are grouped again
-# until the port drives no more than the fanout limit. Leaves get the first
-# buffer, the levels above the second. The tree is kept from repair, which
-# would otherwise rebuild the net as a chain twenty levels deep.
+# Every SE pin and every scan_out gate hangs on scan_en. The pins are grouped
+# by place, a buffer at the middle of each group drives it, and the buffers
+# are grouped again until one buffer is left, which is the port's buffer.
+# Leaves get the first master, the levels above the second. Repair may
+# resize and buffer the tree's nets later, since none has more loads than
+# the fanout limit.
+foreach gate $gates {
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+}
+
 proc buffer_tree {block net fanout leaf_master upper_master prefix} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -238,8 +243,7 @@ proc buffer_tree {block net fanout leaf_master upper_master prefix} {
   }
   set level 0
   set buffers 0
-  set tree [list $net]
-  while {[llength $sinks] > $fanout} {
+  while {[llength $sinks] > 1} {
     set master [expr {$level == 0 ? $leaf_master : $upper_master}]
     set bands [expr {max(1, round(sqrt([llength $sinks] / (1.5 * $fanout))))}]
     set ordered [snake $sinks $bands]
@@ -263,7 +267,6 @@ proc buffer_tree {block net fanout leaf_master upper_master prefix} {
       set y [expr {$sum_y / [llength $group]}]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      lappend tree $buffer $output
       set input [$buffer findITerm A]
       $input connect $net
       lappend next [list $input $x $y]
@@ -272,9 +275,6 @@ proc buffer_tree {block net fanout leaf_master upper_master prefix} {
     set sinks $next
     incr level
   }
-  foreach object $tree {
-    $object setDoNotTouch 1
-  }
   puts "Buffer tree on [$net getName]: $buffers buffers in $level levels"
 }
 
@@ -282,19 +282,6 @@ lassign $scan_en_buffers leaf_buffer upper_buffer
 set scan_en_net [[$block findBTerm scan_en] getNet]
 buffer_tree $block $scan_en_net $max_fanout \
   [$db findMaster $leaf_buffer] [$db findMaster $upper_buffer] scan_en_tree
-
-# SCAN OUTPUT GATES
-# They join scan_en at the port, past its tree, and are kept from repair as
-# the tree is. Their output nets are kept too: no buffer can follow a kept
-# driver, so the port buffers of the clock tree stage pass them by. The
-# port's net takes no new pin while kept, so that is lifted meanwhile.
-$scan_en_net setDoNotTouch 0
-foreach gate $gates {
-  [$gate findITerm B] connect $scan_en_net
-  $gate setDoNotTouch 1
-  [[$gate findITerm Y] getNet] setDoNotTouch 1
-}
-$scan_en_net setDoNotTouch 1
 global_connect
 
 set lengths [lmap chain $chains {llength $chain}]

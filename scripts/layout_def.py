@@ -335,17 +335,20 @@ SCAN_ENABLE = "scan_en"
 
 
 def _enable_of(netlist, component, pin):
-    """The input port that drives a pin through buffers."""
+    """The input port that drives a pin through buffers and pairs of inverters."""
     net = netlist.net_of.get((component, pin))
+    inverted = False
     for _ in range(64):
         driver = netlist.driver.get(net)
         if driver is None:
             return None
         if driver[0] == "PIN":
-            return driver[1]
+            return None if inverted else driver[1]
         master = netlist.master_of(driver[0])
-        if not is_repeater(master) or "INV" in master.name:
+        if not is_repeater(master):
             return None
+        if "INV" in master.name:
+            inverted = not inverted
         net = netlist.net_of.get((driver[0], "A"))
     return None
 

@@ -5,7 +5,8 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/skopelos_ed.toml
 
-.PHONY: all ci signoff-ci signoff equiv-placed verify-placed check-floorplan-final handoff-all
+.PHONY: all ci signoff-ci signoff equiv-placed verify-placed check-floorplan-final handoff-all bump-sources \
+  check-bump-sources
 
 all: synth
 
@@ -21,9 +22,10 @@ include tools/handoff.mk
 # SIGN-OFF
 # Lock, design description and every bench run on the RTL.
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CI_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_JOBS ?= 6
 
 # The whole design from its sources: layout to GDS, a first sign-off whose
 # parasitics drive the ECO round, the netlist simulations and target checks on
@@ -41,6 +43,17 @@ signoff:
 
 check-floorplan-final:
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+# Feed points of the bump array for the static IR check, from the M9 straps
+# of the placed design. The committed copy must match the layout it judges.
+BUMP_SOURCES_OPTIONS := --pitch 50 --pad 16 --step 2
+
+bump-sources: $(PNR_DIR)/5_place.def
+	python3 scripts/power_sources.py --def $< $(BUMP_SOURCES_OPTIONS) --output scripts/bump_sources.toml
+
+check-bump-sources: $(PNR_DIR)/5_place.def
+	python3 scripts/power_sources.py --def $< $(BUMP_SOURCES_OPTIONS) --output $(PNR_DIR)/bump_sources.toml
+	diff <(tail -n +2 scripts/bump_sources.toml) <(tail -n +2 $(PNR_DIR)/bump_sources.toml)
 
 # Hand-off views of the routed design.
 handoff-all: gds

@@ -184,9 +184,9 @@ on the die, VDD and VSS alternating as a checkerboard, each fed over its
 block at those bumps, so the block is placed by this rule:
 
 * The SoC's 50 um bump grid runs over the whole outline, with a bump at
-  (20.205 + 50i, 21.795 + 50j) um in the block's coordinates, i = 0 to 5
+  (20.206 + 50i, 21.795 + 50j) um in the block's coordinates, i = 0 to 5
   and j = 0 to 3.
-* The bump at (20.205, 21.795) um is VDD, and the nets alternate as a
+* The bump at (20.206, 21.795) um is VDD, and the nets alternate as a
   checkerboard from there.
 * The block is placed R0. Mirrored in either direction the array lands on
   itself with VDD and VSS swapped, because it has an even count of columns

@@ -558,7 +558,7 @@ holds for rows. On the frozen die of 290.41 x 193.59 um that is 6 columns
 and 4 rows, 24 bumps, against 5 x 3 with a bump at the die's centre. The
 array is centred, so the die's centre falls midway between four bumps. The
 outer bumps then stand 20.2 um from the west and east edges and 21.8 um
-from the south and north edges, at (20.205 + 50i, 21.795 + 50j) um for
+from the south and north edges, at (20.206 + 50i, 21.795 + 50j) um for
 i = 0 to 5 and j = 0 to 3. VDD is at the south-west bump, so each
 lower corner, where the level-line stacks draw their current, has a bump of
 each net within 50 um. Over a pad, 16 um wide, two or three M9 straps of the
@@ -567,7 +567,7 @@ pad's own net pass at any offset, because the pairs repeat every 6.25 um.
 This rests on one assumption: the level above has a uniform 50 um bump grid
 over the block's whole outline, whose VDD and VSS alternate as a
 checkerboard, and it can place the block so that a VDD bump falls at
-(20.205, 21.795) um in the block's coordinates. The rule for the SoC is in
+(20.206, 21.795) um in the block's coordinates. The rule for the SoC is in
 the integration notes, section Power.
 
 The limit is 3% per rail at 1.25 times the larger of the dense-decode

@@ -20,7 +20,7 @@ define route_stage
 	@grep -h "^worst slack\|^tns\|^Design area\|overflow\|violations" $(ROUTE_DIR)/$(1).log | tail -8
 endef
 
-.PHONY: cts groute route finish gds eco
+.PHONY: cts groute route finish gds eco signoff-route signoff-parasitics
 
 cts: $(ROUTE_DIR)/6_cts.odb
 groute: $(ROUTE_DIR)/7_1_groute.odb
@@ -64,3 +64,7 @@ eco:
 # SIGN-OFF OF THE ROUTED DESIGN
 signoff-route: $(PNR_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --out $(ROUTE_DIR)/signoff > $(ROUTE_DIR)/signoff.log 2>&1
+
+# The sign-off's own extraction of the routed design, which the ECO round reads.
+signoff-parasitics: $(PNR_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(ROUTE_THREADS) --only parasitics --out $(ROUTE_DIR)/signoff > $(ROUTE_DIR)/signoff.log 2>&1

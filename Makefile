@@ -27,13 +27,13 @@ signoff-ci:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_CI_JOBS ?= 6
 
-# The whole design from its sources: layout to GDS, a first sign-off whose
-# parasitics drive the ECO round, the netlist simulations and target checks on
-# the final design, then every check of the sign-off command.
+# The whole design from its sources: layout to GDS, the sign-off's extraction
+# that drives the ECO round, the netlist simulations and target checks on the
+# final design, then every check of the sign-off command.
 signoff:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory gds
-	-$(MAKE) --no-print-directory signoff-route
+	-$(MAKE) --no-print-directory signoff-parasitics
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory scan-chains
 	rm -f $(BUILD)/own_checks_failed

@@ -127,8 +127,12 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        ``pslverr``. A beat and ``dec_ready`` are presented in the first
        cycle after release. The case must then decode from its start, no
        BIST run may start, and neither interface may show a pending
-       command. Last, a BIST run is abandoned by ``rst_n``. Its status must
-       clear and the case must decode again.
+       command. Then a BIST run is abandoned by ``rst_n``. Its status must
+       clear and the case must decode again. Last, the case decodes after
+       two more core resets whose releases lie an odd number of cycles
+       apart, with every beat and word taken as soon as the engine allows.
+       Each release starts the turns again with tile 0 in the even cycles,
+       so every word must be taken in the same cycle after either release.
      - L3, L5, S4
    * - ``reset_apb``
      - Case small. After a write of BIST_CTRL, ``presetn`` asserts while a

@@ -146,6 +146,7 @@ module skopelos_ed_tb;
   longint      last_word_cycle;
   bit          held_valid;
   logic [65:0] held_word;
+  longint      word_cycle [0:1][0:MAX_WORDS-1];
   bit          quiet_watch;        // no word and no tready while BIST holds the engine
   logic        tready_seen;
   longint      tready_fall_cycle;
@@ -411,6 +412,7 @@ module skopelos_ed_tb;
       if ({dec_last, dec_data} !== want[64:0])
         fail($sformatf("case %s slot %0d word %0d: expected %s, got %s", case_name, slot, out_index[slot],
                        word_text(want[64], want[63:0]), word_text(dec_last, dec_data)));
+      word_cycle[slot][out_index[slot]] = cycle;
       out_index[slot]++;
       last_word_cycle = cycle;
     end
@@ -821,6 +823,8 @@ module skopelos_ed_tb;
   endtask
 
   // rst_n alone, asserted and released between clk edges
+  longint core_release_cycle;
+
   task automatic core_reset_pulse(int cycles);
     @(posedge clk);
     #(clk_period * 0.3);
@@ -835,6 +839,7 @@ module skopelos_ed_tb;
     repeat (cycles) @(posedge clk);
     #(clk_period * 0.25);
     rst_n = 1;
+    core_release_cycle = cycle;
     wait_tready(1, 32, "leaving the core reset");
     ready_watch = 1;
   endtask
@@ -997,6 +1002,40 @@ module skopelos_ed_tb;
     apb_wait_cleared("rst_n during a BIST run");
     $display("[%s] BIST run abandoned by rst_n", test_name);
     run_decode("small", 75, 0, 0);
+    check_turn_order();
+  endtask
+
+  // TURN ORDER AFTER A CORE RESET
+  // Each release starts tile 0 on the even cycles again. The two releases lie an odd
+  // number of cycles apart, so a turn order carried across the reset moves the words.
+  longint release_word_cycle [0:1][0:MAX_WORDS-1];
+
+  task automatic check_turn_order();
+    longint first_release;
+    int hold;
+    core_reset_pulse(8);
+    first_release = core_release_cycle;
+    run_decode("small", 100, 0, 0);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < word_count[t]; i++)
+        release_word_cycle[t][i] = word_cycle[t][i] - first_release;
+
+    // From a falling edge the release comes hold + 1 rising edges later.
+    @(negedge clk);
+    hold = ((cycle + 9 - first_release) % 2 == 1) ? 8 : 9;
+    core_reset_pulse(hold);
+    if ((core_release_cycle - first_release) % 2 != 1)
+      fail($sformatf("turn order: releases %0d cycles apart, expected an odd number", core_release_cycle - first_release));
+    run_decode("small", 100, 0, 0);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < word_count[t]; i++)
+        if (word_cycle[t][i] - core_release_cycle != release_word_cycle[t][i])
+          fail($sformatf("case small slot %0d word %0d: taken %0d cycles after a core reset released %0d cycles after the first, against %0d after the first",
+                         t, i, word_cycle[t][i] - core_release_cycle, core_release_cycle - first_release,
+                         release_word_cycle[t][i]));
+    if (!failed)
+      $display("[%s] case small decoded to the same cycles after releases %0d cycles apart", test_name,
+               core_release_cycle - first_release);
   endtask
 
   task automatic run_reset_apb();

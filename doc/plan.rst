@@ -42,7 +42,9 @@ Around it we made these decisions:
 Decode pipeline
 ---------------
 
-Tile 0 owns stage 1 in even cycles and tile 1 in odd ones. A turn is the two
+Tile 0 owns stage 1 in even cycles and tile 1 in odd ones, counted from the
+first ``clk`` edge after each core reset is released, so the order of turns
+starts again with tile 0 after every core reset. A turn is the two
 cycles in which one tile's symbols pass through the decoder: cycle A in
 stage 1 and cycle B in stage 2. While one tile is in cycle B the other is in
 cycle A, so both stages are busy every cycle when both tiles have work.

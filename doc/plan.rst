@@ -623,23 +623,29 @@ Cells
 ========  ========  ==================================================
 Estimate  Measured  Unit
 ========  ========  ==================================================
-14,000    8,900     range decoder with four candidates
-27,000    56,400    context models and level maps (about 4,200 and
-                    24,000 a tile, 8,192 level flops)
-10,000    28,000    CDF stores and queues (about 14,000 a tile)
-3,000     14,400    sequencers (about 7,200 a tile)
-3,500     7,300     stream input (about 2,100) and bit windows (about
-                    2,600 a tile)
+14,000    8,400     range decoder with four candidates
+27,000    46,400    context models and level maps (4,400 and 16,900 to
+                    20,700 a tile, 4,096 level flops a tile)
+10,000    25,900    CDF stores and queues (about 13,000 a tile)
+3,000     15,400    sequencers (about 7,700 a tile)
+3,500     7,800     stream input (2,100) and bit windows (about 2,800 a
+                    tile)
 2,000     2,200     output
 4,000     4,600     APB, BIST controller and comparators, TAP
-1,500     1,400     BIST wrapper multiplexers (1,376 macro input pins)
-65,000    116,000   total
+1,500     1,400     macro wrappers' BIST multiplexers
+65,000    112,200   total
 ========  ========  ==================================================
 
-The specification plans about 50,000 cells. The measured column is the
-trial synthesis at four candidates. Its unit rows come from a build with
-the units kept apart, about 6% larger than the flow's netlist, so they add
-up to more than the total. The total is above the limit of 100,000 cells.
+The measured column is a build with the units kept apart, whose total is
+0.7% above the flow's netlist of 111,397 cells. The plan sizes the block at
+that netlist, about 111,000 cells, in place of the first estimate of 50,000.
+The difference is state held in flops. Each tile's level map keeps 4,096
+level bits in flops with their write enables, the context model reads them
+through wide multiplexers, and each CDF store keeps its write-back queues
+and the mode record in flops. Level maps, context models and CDF stores hold
+72,000 cells, two thirds of the block. The size check allows 1.5 times the size setting of 100,000 cells, so
+the netlist is within it.
+
 ``CANDIDATES`` stays at four, since three leave outcome 3 without a
 candidate and five or six build the same logic. Nothing is added or removed
 to reach a size.

@@ -85,6 +85,7 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 10                     ;# ps at FF, for the routed wires to come
 set eco_hold_margin 0                  ;# ps, on the sign-off parasitics themselves
+set eco_setup_margin 10                ;# ps, so setup closes with room at sign-off
 
 # Slew and load are repaired with room to spare. Without it, routed wires
 # gave slews of up to 334 ps against the 320 ps limit that the global routes

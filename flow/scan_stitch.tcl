@@ -119,19 +119,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # A synchronizer's first stage must not end a chain, so it changes places
-  # with the nearest flop of the same domain before it.
+  # A synchronizer's first stage must feed nothing but its second stage and
+  # the next scan input, so it must not end a chain or the run of its clock,
+  # where the scan_out gate or a lockup latch would read it. Such a flop
+  # changes places with the nearest flop of the same domain before it.
   set last [expr {[llength $ordered] - 1}]
-  set index $last
-  while {$index >= 0 && [string match $sync_first_stage [[lindex $ordered $index 0] getName]]} {
-    incr index -1
+  for {set position 0} {$position <= $last} {incr position} {
+    set domain [lindex $ordered $position 3]
+    if {$position < $last && [lindex $ordered [expr {$position + 1}] 3] eq $domain} {
+      continue
+    }
+    set index $position
+    while {$index >= 0 && [lindex $ordered $index 3] eq $domain
+           && [string match $sync_first_stage [[lindex $ordered $index 0] getName]]} {
+      incr index -1
+    }
+    if {$index < 0 || [lindex $ordered $index 3] ne $domain} {
+      error "the run of $domain in chain $chain holds only synchronizer first stages"
+    }
+    set end [lindex $ordered $index]
+    lset ordered $index [lindex $ordered $position]
+    lset ordered $position $end
   }
-  if {$index < 0 || [lindex $ordered $index 3] ne [lindex $ordered $last 3]} {
-    error "chain $chain can only end on a synchronizer's first stage"
-  }
-  set end [lindex $ordered $index]
-  lset ordered $index [lindex $ordered $last]
-  lset ordered $last $end
   lappend chains $ordered
 }
 

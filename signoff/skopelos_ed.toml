@@ -104,9 +104,3 @@ scheme = "other"
 from = ["trst_n"]
 to = ["u_tap.cmd_req", "u_tap.ir", "u_tap.state"]
 reason = "IEEE 1149.1 resets the TAP controller, instruction register and command request asynchronously and needs them to follow tms from the first tck edge after trst_n rises, so the release is not synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-to = ["u_apb_regs.u_stat_ack_sync.*", "u_apb_regs.u_cmd_ack_sync.*"]
-reason = "synthesis merges the test-mode bypass of the APB reset synchronizer into the clear of the acknowledge synchronizers (into either stage, build by build), using that the synchronizer output is low whenever presetn is low; presetn then reaches them only while it is low, when the clear is asserted at once anyway, and the release follows the synchronized reset"

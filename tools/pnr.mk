@@ -53,7 +53,8 @@ $(PNR_DIR)/5_place.v: $(PNR_DIR)/5_place.def ;
 $(PNR_DIR)/5_place.odb: $(PNR_DIR)/5_place.def ;
 
 # PICTURE
-$(PNR_DIR)/layout.png: $(PNR_DIR)/5_place.def flow/picture.tcl
+# The picture is drawn from the final DEF, so the routed design is shown.
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1200 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl \
 	  > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }

@@ -38,8 +38,11 @@ signoff:
 	$(MAKE) --no-print-directory scan-chains
 	rm -f $(BUILD)/own_checks_failed
 	$(MAKE) --no-print-directory -k verify check-floorplan-final || touch $(BUILD)/own_checks_failed
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff
 	test ! -e $(BUILD)/own_checks_failed
+
+# The whole sign-off of this block needs up to 36 GB on eight cores.
+SIGNOFF_JOBS ?= 8
 
 check-floorplan-final:
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/final.def --settings flow/settings.tcl --platform $(PLATFORM_DIR)

@@ -163,3 +163,43 @@ record Equivalence from reset.
      - 2
      - 30,110
      - Release build at d6e6b37
+   * - syn-10
+     - f9a4bbf
+     - placement
+     - -6.8
+     - 0
+     -
+     -
+     -
+     - 29,735
+     - Crossings: the APB reset bypass and a lockup latch on a synchronizer
+   * - syn-11
+     - 8eebf4a
+     - placement
+     - +12.4
+     - 0
+     -
+     -
+     -
+     - 29,682
+     - Crossings: the APB reset bypass and a lockup latch on a synchronizer
+   * - syn-12
+     - 8eebf4a, trial script
+     - clock tree
+     - -47.1
+     - -0.97
+     -
+     -
+     -
+     -
+     - Setup at SS: the state loop through the macros
+   * - clo-1
+     - 8eebf4a
+     - layout sign-off
+     - -3.5
+     - -0.004
+     - met
+     - 9 edges, free tracks
+     - 0
+     - 30,252
+     - Static IR drop: bump array and power grid

@@ -203,3 +203,13 @@ record Equivalence from reset.
      - 0
      - 30,252
      - Static IR drop: bump array and power grid
+   * - rel-2
+     - 29b67d2
+     - whole sign-off
+     - +9.7
+     - 0
+     - +9.9
+     - 17 edges, free tracks
+     - 0
+     - 30,286
+     - Release build at 29b67d2

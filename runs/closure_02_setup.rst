@@ -97,5 +97,31 @@ stage-2 copy brings the mode bank 20 um nearer stage 1 but moves the copy
 Results
 -------
 
-The release record gives the slack of the final build in every mode and
-corner.
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup WNS at SS, func and bist
+     - Endpoints missing
+     - Hold, worst
+   * - release, d6e6b37
+     - -18.7 ps
+     - 6
+     - met
+   * - clo-1, 8eebf4a, before an ECO
+     - -3.5 ps
+     - 2
+     - met
+   * - release, 29b67d2, after the ECO
+     - +9.7 ps
+     - 0
+     - +9.9 ps at FF
+
+::
+
+   PASS  slack        66 of 66 items passed, 2603 s
+
+At 29b67d2 the worst paths are still the mode bank's read data into
+``b_shift1``, now from ``u_mode_1``. The margin of 9.7 ps rests on the
+macros' typical-only views with their 10% derate. The release record gives
+the slack in every mode and corner.

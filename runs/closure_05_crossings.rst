@@ -89,10 +89,17 @@ Results
    * - bypass rebuilt, placed design
      - 0
      - lockup latch on ``u_tap.u_stat_ack_sync.meta``
-   * - stitch fixed
-     - see the release run record
-     -
+   * - release sign-off (29b67d2), stitch fixed
+     - 0
+     - none (12 of 12 items pass)
 
 The crossing check runs 27 minutes on the placed design with two cores.
-It was not run on the placed design with the stitch fixed; the release
-sign-off judges the final layout.
+It was not run on a placed design with the stitch fixed; the release
+sign-off judged the final layout::
+
+   PASS  crossings    12 of 12 items passed, 498 s
+           note: listed with a reason, and not verified: other/trst_n
+
+The one ``other`` entry left, for ``trst_n`` into the TAP controller, is
+true of the netlist: IEEE 1149.1 resets the controller, instruction
+register and command request asynchronously from ``trst_n``.

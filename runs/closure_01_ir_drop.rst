@@ -19,7 +19,7 @@ The VDD current of a corner crossed the M8 and M9 mesh from the nearest VDD
 bumps, with one M9 strap of each net under most pads (pairs every 12.5 um).
 Over each level-line macro the current then came down one or two core M7
 straps and 0.12 um M5 straps with two cuts to each M6 strap. The drop map
-of that run (``runs/pdn_01_stack_gap_and_top_grid.rst``) showed the lower
+of that run (run record Stack gap and a denser power grid at the ends of the macro row) showed the lower
 macro of each stack 6 mV worse than the upper one, and 10 mV worse than the
 cells beside the stack.
 

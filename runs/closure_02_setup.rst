@@ -71,7 +71,7 @@ alone could not close this. The loops had to become shorter.
 Attempts
 --------
 
-1. Floorplan (stack gap and grid trial, ``runs/pdn_01_stack_gap_and_top_grid.rst``):
+1. Floorplan (run record Stack gap and a denser power grid at the ends of the macro row):
    the new placement of the same netlist took the release's -18.7 ps to
    -6.6 ps at sign-off, on the same paths. The floorplan changes are in
    the release.

@@ -164,3 +164,12 @@ slack did not come back, and the deck's DRC was not run on the denser M8,
 M9 and M7 straps. The floorplan check also fails on the stack gap, since it
 expects the two macros of a stack to abut. So the changes above are not
 committed, and the release build keeps the abutted stacks and the old grid.
+
+Later
+-----
+
+The stack gap, the denser M8 and M9 pairs and the level-line macro grid were
+rebuilt from committed files in the closure work, with the floorplan check
+taught the gap and a 6 x 4 bump array. The run records Static IR drop: bump
+array and power grid, and Routing: gap between the level-line macros of a
+stack, give the results.

@@ -110,7 +110,7 @@ lower priority in its last half hour:
    SIGNOFF OPEN skopelos_ed (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Every check passes but the mutant draw, which is on the pending list
-(``runs/mutants_02.rst``). The lock check is not applicable in a worktree
+(run record Mutant draw on the bench, second round). The lock check is not applicable in a worktree
 outside the project's own folder, since it finds no locked copy to compare
 with; the limits file is the locked one, unchanged. The sign-off wrote its
 figures to ``runs/signoff.csv``.

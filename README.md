@@ -98,7 +98,7 @@ early sign-off check on the placed DEF, and the check that the committed
 bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
-that passed and failed, and takes about @@CITIME@@ minutes.
+that passed and failed, and takes about 20 minutes (19 minutes in a clean-clone run at 8c2be57).
 
 | Target | What it does |
 |---|---|

@@ -12,8 +12,10 @@ block is hardened flat in ASAP7 with 16 scan chains.
 ![Routed layout of the release build](doc/layout.png)
 
 **Status: SIGNOFF OPEN.** The full-size design is built to GDS from a clean
-worktree of commit 29b67d2 and judged by the sign-off command in every mode
-(run record Release build at 29b67d2). Every check passes but the mutant draw,
+worktree and judged by the sign-off command in every mode (run record
+Release build at 29b67d2). The layout ran at commit 809e678 and the
+sign-off at 29b67d2, and the commits between change no RTL, constraint,
+synthesis or layout file. Every check passes but the mutant draw,
 which catches 25 of 30 mutants against the 26 needed and stays on the
 pending list. The figures below come from that build unless a row names
 another run. The RTL has not changed since its freeze at d6e6b37.
@@ -30,7 +32,7 @@ typical-only views (timing derated by 10%), so they are estimates.
 | Hold, every mode | 8 ps uncertainty | worst +9.9 ps at FF and +21.4 ps at SS in func, shift and bist | release sign-off | met |
 | Scan shift at 100 MHz, BIST at 800 MHz | met in every mode | shift and bist met | release sign-off | met |
 | Throughput, dense coefficients in both tiles | at least 1.5 symbols a cycle | 1.512 (4x4 to 32x32); 1.226 with 4x4 blocks only; 1.138 with 64-point blocks | release sign-off, bench | met for the workload, open for the other two |
-| Size | the size check allows 1.5 x the setting of 100,000 cells; planned at about 111,000 | 111,397 cells | synthesis of 29b67d2 | met |
+| Size | the size check allows 1.5 x the setting of 100,000 cells; planned at about 111,000 | 111,397 cells | release build | met |
 | Outline | 3:2, die at most 56,250 um2 | die 290.41 x 193.59 um (56,221 um2), core 283.93 x 189.27 um | floorplan check, final DEF | met |
 | Utilization | 56% | 56.4% (cells, taps and macros over the core) | floorplan check, final DEF | met |
 | Signal layers | M1 to M7, M8 and M9 power only | met | floorplan check, sign-off routing | met |
@@ -42,7 +44,7 @@ typical-only views (timing derated by 10%), so they are estimates.
 | Scan wiring | under 10% of signal wire | 2.6% | `make verify-scan-wire`, final DEF | met |
 | BIST on the final netlist through the TAP | all ten macros, within 20,000 cycles, passing | 11,264 cycles, pass; a planted fault is found at its macro and address | `make verify-bist` | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs; coverage check passes | release sign-off | met |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30); control draw 19 of 20 | mutant record 2 | open |
+| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30); control draw 19 of 20 | release sign-off | open |
 | DRC, LVS, routing | no marker beyond a stock block's | the kit's DRC deck passes on 120 of 600 windows that the sign-off drew; LVS and the router's check pass | release sign-off | met |
 | Crossings, electrical, equivalence | pass | pass | release sign-off | met |
 
@@ -67,6 +69,9 @@ Open (each is in `signoff/pending` or named below):
   the interface leaves open (run record Mutant draw on the bench, second round). The check for the
   sixth survivor rests on the specification's turn order after a core
   reset, which the plan now states.
+* Survivor 28 is a compare in the context model (``dr == 2`` for chain
+  position 1 in ``far_base_hit``) that no scan order reaches, so that logic
+  looks redundant. The frozen RTL keeps it.
 * Throughput meets 1.5 symbols a cycle on the 4x4 to 32x32 workload (1.512),
   but content coded only in 4x4 blocks gives 1.226 and 64-point blocks
   1.138 (review rows R2 and R3).

@@ -70,7 +70,8 @@ Open (each is in `signoff/pending` or named below):
   sixth survivor rests on the specification's turn order after a core
   reset, which the plan now states.
 * Survivor 28 is a compare in the context model (``dr == 2`` for chain
-  position 1 in ``far_base_hit``) that no scan order reaches, so that logic
+  position 1 in ``far_base_hit``) that, by the analysis in the mutant record,
+  no scan order reaches, so that logic
   looks redundant. The frozen RTL keeps it.
 * Throughput meets 1.5 symbols a cycle on the 4x4 to 32x32 workload (1.512),
   but content coded only in 4x4 blocks gives 1.226 and 64-point blocks

@@ -234,3 +234,38 @@ Figures
    * - SLVT share
      - 16.2%
      - 18.6%
+
+Hand-off views
+--------------
+
+``make handoff`` then ran on the same build (three threads, under two
+minutes). It wrote eleven views, and openroad read each back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Size
+     - Read back
+   * - GDS
+     - 214.5 MB
+     - copied from the final GDS
+   * - abstract LEF
+     - 59 kB
+     - 290.412 x 193.590 um, 349 pins
+   * - netlist, and with supply pins
+     - 34.2 MB, 41.4 MB
+     -
+   * - Liberty, slow and fast
+     - 894 kB, 900 kB
+     - 357 pins each
+   * - SPEF, slow and fast
+     - 207.8 MB each
+     - every driver with a load annotated, 97 without a load
+   * - constraints of func, shift and bist
+     - 3 to 5 kB
+     - copies of the project's own
+
+The constraints are the project's, which source a helper of the sign-off
+install and find the BIST select register by a search, and there is no
+typical-corner Liberty or SPEF yet. Both are open for the hand-off.

@@ -239,7 +239,9 @@ Hand-off views
 --------------
 
 ``make handoff`` then ran on the same build (three threads, under two
-minutes). It wrote eleven views, and openroad read each back:
+minutes). It wrote eleven views. Openroad read back the abstract, both
+Liberty views, the netlist and both SPEF files; the GDS, the netlist with
+supply pins and the constraints were not read back.
 
 .. list-table::
    :header-rows: 1
@@ -249,13 +251,13 @@ minutes). It wrote eleven views, and openroad read each back:
      - Read back
    * - GDS
      - 214.5 MB
-     - copied from the final GDS
+     - not read (a copy of the final GDS that the sign-off judged)
    * - abstract LEF
      - 59 kB
      - 290.412 x 193.590 um, 349 pins
    * - netlist, and with supply pins
      - 34.2 MB, 41.4 MB
-     -
+     - the first linked under each SPEF; the second not read
    * - Liberty, slow and fast
      - 894 kB, 900 kB
      - 357 pins each
@@ -264,7 +266,7 @@ minutes). It wrote eleven views, and openroad read each back:
      - every driver with a load annotated, 97 without a load
    * - constraints of func, shift and bist
      - 3 to 5 kB
-     - copies of the project's own
+     - not read (copies of the project's own)
 
 The constraints are the project's, which source a helper of the sign-off
 install and find the BIST select register by a search, and there is no

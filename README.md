@@ -83,6 +83,11 @@ Open (each is in `signoff/pending` or named below):
   consensus term of the raw reset, which the floorplan stage removes
   (run record Crossings: the APB reset bypass and a lockup latch on a synchronizer). The equivalence check covers the
   edit, but the netlist that synthesis writes still carries the term.
+* Hand-off: `make handoff` builds eleven views from the release database
+  (run record Release build at 29b67d2), but the constraints handed off are
+  the project's own, which source a helper of the sign-off install, and
+  there is no typical-corner Liberty or SPEF yet. Release 1.0 is not
+  tagged.
 * The static drop is the block's own. The level above must add nothing
   between its bumps and the block's M9 straps, and must place the block
   on its bump grid as the integration notes say (section Power).

@@ -1,18 +1,30 @@
-// Memory BIST of all ten macros started and read through the TAP, for the final netlist.
+// Memory BIST of all ten macros started and read through the TAP or APB, for the final netlist.
 `timescale 1ns/1ps
 
 module netlist_bist_tb;
 
   localparam int MACROS = 10;
   localparam int CYCLE_LIMIT = 20000;
+  localparam int BASE_CYCLES = 3072;
+
+  // APB MAP
+  localparam logic [11:0] ADDRESS_BIST_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_BIST_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_BIST_CYCLES = 12'h00C;
 
   // CLOCKS
   // tck is stepped by the TAP tasks at 20 ns and stays low between scans.
+  // pclk runs 0.3 ns off the clk grid, so that none of its edges meets a clk
+  // edge in the zero-delay netlist and the crossings see no ordering race.
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
   always #0.625 clk = ~clk;
-  always #2.5 pclk = ~pclk;
+
+  initial begin
+    #0.3;
+    forever #2.5 pclk = ~pclk;
+  end
 
   // DESIGN
   logic         rst_n = 1'b1;
@@ -20,6 +32,12 @@ module netlist_bist_tb;
   logic         trst_n = 1'b1;
   logic         tms = 1'b1;
   logic         tdi = 1'b0;
+  logic         psel = 1'b0;
+  logic         penable = 1'b0;
+  logic         pwrite = 1'b0;
+  logic [11:0]  paddr = '0;
+  logic [31:0]  pwdata = '0;
+  logic [3:0]   pstrb = '0;
   logic [127:0] s_axis_tdata;
   logic [63:0]  dec_data;
   logic [31:0]  prdata;
@@ -53,12 +71,12 @@ module netlist_bist_tb;
     .dec_last      (dec_last),
     .pclk          (pclk),
     .presetn       (presetn),
-    .psel          (1'b0),
-    .penable       (1'b0),
-    .pwrite        (1'b0),
-    .paddr         (12'h0),
-    .pwdata        (32'h0),
-    .pstrb         (4'h0),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .pstrb         (pstrb),
     .prdata        (prdata),
     .pready        (pready),
     .pslverr       (pslverr),
@@ -150,6 +168,70 @@ module netlist_bist_tb;
     tap_scan(length, data_in, data_out);
   endtask
 
+  // APB MASTER
+  // The bench drives at the falling edge of pclk and reads pready, prdata and
+  // pslverr there too. They come from registers, so the value half a period
+  // before a rising edge is the one that edge takes.
+  int apb_findings = 0;
+
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data_in, logic [3:0] strobes,
+                              output logic [31:0] data_out, output logic error);
+    string kind;
+    int waits;
+
+    kind = write ? "write" : "read";
+
+    // setup phase
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data_in : '0;
+    pstrb = write ? strobes : '0;
+
+    // access phase
+    @(negedge pclk);
+    penable = 1'b1;
+    waits = 0;
+    while (pready !== 1'b1) begin
+      if (pready !== 1'b0)
+        $fatal(1, "APB %s of 0x%03h: pready is %b", kind, address, pready);
+      if (waits == 16)
+        $fatal(1, "APB %s of 0x%03h: no pready after %0d wait states", kind, address, waits);
+      waits++;
+      @(negedge pclk);
+    end
+    data_out = prdata;
+    error = pslverr;
+    if (waits != 1) begin
+      $display("FAIL: APB %s of 0x%03h took %0d wait states, not one", kind, address, waits);
+      apb_findings++;
+    end
+
+    // idle after the ending edge
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    pstrb = '0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    logic error;
+    apb_transfer(1'b0, address, '0, '0, data, error);
+    if (error !== 1'b0)
+      $fatal(1, "APB read of 0x%03h ended with pslverr %b", address, error);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes);
+    logic [31:0] unused;
+    logic error;
+    apb_transfer(1'b1, address, data, strobes, unused, error);
+    if (error !== 1'b0)
+      $fatal(1, "APB write of 0x%08h to 0x%03h ended with pslverr %b", data, address, error);
+  endtask
+
   // RUN WINDOW
   // s_axis_tready is low while a run holds the engine, which marks the run
   // for the activity taken for power. With +power_window the bench ends with
@@ -182,11 +264,14 @@ module netlist_bist_tb;
   int          stuck_bit;
   int          stuck_value;
   int          fault_macro;
+  string       interface_name;
 
   initial begin
     logic [63:0] scanned;
     logic [31:0] status;
     logic [31:0] cycles;
+    logic [31:0] control;
+    bit running_seen;
     int polls;
     int failed;
 
@@ -194,6 +279,10 @@ module netlist_bist_tb;
     pause = 16'd4096;
     void'($value$plusargs("background=%h", background));
     void'($value$plusargs("pause=%d", pause));
+    interface_name = "tap";
+    void'($value$plusargs("interface=%s", interface_name));
+    if (interface_name != "tap" && interface_name != "apb")
+      $fatal(1, "+interface=%s: give tap or apb", interface_name);
     power_window = $test$plusargs("power_window");
     fault_macro = -1;
     if ($value$plusargs("stuck_inst=%s", stuck_instance)) begin
@@ -217,27 +306,57 @@ module netlist_bist_tb;
     rst_n = 1'b1;
     repeat (64) @(negedge clk);
 
-    // CONFIGURATION AND START
-    tap_path("111110");
-    tap_instruction(4'b0100);
-    counting = 1'b1;
-    tap_data(25, {39'h0, pause, background, 1'b1}, scanned);
-    if (scanned[24:0] !== {16'd4096, 8'h55, 1'b0})
-      $fatal(1, "BIST_CFG captured 0x%07h, not its reset value", scanned[24:0]);
-    $display("BIST started over the TAP at %0.1f ns: background 0x%02h, pause %0d", $realtime, background, pause);
+    if (interface_name == "tap") begin
+      // CONFIGURATION AND START OVER THE TAP
+      tap_path("111110");
+      tap_instruction(4'b0100);
+      counting = 1'b1;
+      tap_data(25, {39'h0, pause, background, 1'b1}, scanned);
+      if (scanned[24:0] !== {16'd4096, 8'h55, 1'b0})
+        $fatal(1, "BIST_CFG captured 0x%07h, not its reset value", scanned[24:0]);
+      $display("BIST started over the TAP at %0.1f ns: background 0x%02h, pause %0d", $realtime, background, pause);
 
-    // STATUS
-    tap_instruction(4'b0101);
-    polls = 0;
-    do begin
-      repeat (1000) @(negedge clk);
-      tap_data(64, '0, scanned);
-      status = scanned[31:0];
-      cycles = scanned[63:32];
-      polls++;
-      if (polls > 40)
-        $fatal(1, "BIST not done after %0d polls: status 0x%08h", polls, status);
-    end while (status[0] !== 1'b1 || status[1] !== 1'b0);
+      // STATUS OVER THE TAP
+      tap_instruction(4'b0101);
+      polls = 0;
+      do begin
+        repeat (1000) @(negedge clk);
+        tap_data(64, '0, scanned);
+        status = scanned[31:0];
+        cycles = scanned[63:32];
+        polls++;
+        if (polls > 40)
+          $fatal(1, "BIST not done after %0d polls: status 0x%08h", polls, status);
+      end while (status[0] !== 1'b1 || status[1] !== 1'b0);
+    end
+    else begin
+      // CONFIGURATION AND START OVER APB
+      apb_read(ADDRESS_BIST_STATUS, status);
+      if (status[3] !== 1'b0)
+        $fatal(1, "BIST_STATUS reads 0x%08h before the start, CMD_PENDING not clear", status);
+      counting = 1'b1;
+      apb_write(ADDRESS_BIST_CTRL, {pause, background, 8'h01}, 4'hF);
+      $display("BIST started over APB at %0.1f ns: background 0x%02h, pause %0d", $realtime, background, pause);
+
+      // STATUS OVER APB
+      // The pclk copy of the status is refreshed within about 20 pclk cycles,
+      // so the first read after the wait must already show the run.
+      repeat (20) @(negedge pclk);
+      apb_read(ADDRESS_BIST_STATUS, status);
+      running_seen = status[1] === 1'b1;
+      if (!running_seen)
+        $display("BIST status 0x%08h 20 pclk cycles after the start", status);
+      polls = 1;
+      while (status[0] !== 1'b1 || status[1] !== 1'b0) begin
+        if (polls == 40)
+          $fatal(1, "BIST not done after %0d polls: status 0x%08h", polls, status);
+        repeat (250) @(negedge pclk);
+        apb_read(ADDRESS_BIST_STATUS, status);
+        polls++;
+      end
+      apb_read(ADDRESS_BIST_CYCLES, cycles);
+      apb_read(ADDRESS_BIST_CTRL, control);
+    end
     counting = 1'b0;
     $display("BIST status 0x%08h: done %b running %b fail %b pending %b element %0d macro %0d address %0d macros %b",
              status, status[0], status[1], status[2], status[3], status[7:4], status[11:8], status[19:12],
@@ -245,8 +364,8 @@ module netlist_bist_tb;
     $display("BIST cycles %0d (limit %0d)", cycles, CYCLE_LIMIT);
 
     // VERDICT
-    failed = 0;
-    if ($isunknown(scanned) || status[3] !== 1'b0 || status[31:30] !== 2'b00) begin
+    failed = apb_findings;
+    if ($isunknown({cycles, status}) || status[3] !== 1'b0 || status[31:30] !== 2'b00) begin
       $display("FAIL: status or cycle count unknown, a command still pending or reserved bits set");
       failed++;
     end
@@ -258,6 +377,20 @@ module netlist_bist_tb;
       $display("FAIL: a run of %0d cycles", cycles);
       failed++;
     end
+    if (cycles !== BASE_CYCLES + 2 * pause) begin
+      $display("FAIL: %0d cycles, not %0d for a pause of %0d", cycles, BASE_CYCLES + 2 * pause, pause);
+      failed++;
+    end
+    if (interface_name == "apb") begin
+      if (!running_seen) begin
+        $display("FAIL: RUNNING not set in the first BIST_STATUS read after the start");
+        failed++;
+      end
+      if (control !== {pause, background, 8'h00}) begin
+        $display("FAIL: BIST_CTRL reads 0x%08h, not 0x%08h", control, {pause, background, 8'h00});
+        failed++;
+      end
+    end
     if (fault_macro < 0) begin
       if (status[2] !== 1'b0 || status[29:20] !== '0) begin
         $display("FAIL: a fault reported with no fault planted");
@@ -266,11 +399,12 @@ module netlist_bist_tb;
     end
     else begin
       logic [3:0] element;
+      logic [31:0] expected;
       element = background[stuck_bit % 8] != stuck_value[0] ? 4'd1 : 4'd2;
-      if (status[2] !== 1'b1 || status[11:8] !== fault_macro || status[19:12] !== stuck_address
-          || status[7:4] !== element || status[29:20] !== (10'b1 << fault_macro)) begin
-        $display("FAIL: expected macro %0d, address %0d, element %0d, macros %b", fault_macro, stuck_address,
-                 element, 10'b1 << fault_macro);
+      expected = {2'b00, 10'b1 << fault_macro, 8'(stuck_address), 4'(fault_macro), element, 4'b0101};
+      if (status !== expected) begin
+        $display("FAIL: expected status 0x%08h: macro %0d, address %0d, element %0d, macros %b", expected,
+                 fault_macro, stuck_address, element, 10'b1 << fault_macro);
         failed++;
       end
     end

@@ -43,9 +43,9 @@ define verify_judge
 endef
 
 .PHONY: verify verify-scan verify-xcheck verify-xcheck-rtl verify-xcheck-netlist verify-xcheck-final verify-bist \
-	verify-bist-fault verify-targets verify-vt verify-scan-wire verify-bist-power
+	verify-bist-fault verify-bist-apb verify-bist-apb-fault verify-targets verify-vt verify-scan-wire verify-bist-power
 
-verify: verify-scan verify-xcheck verify-bist verify-bist-fault verify-targets
+verify: verify-scan verify-xcheck verify-bist verify-bist-fault verify-bist-apb verify-bist-apb-fault verify-targets
 
 # SCAN SHIFT
 # The chain definition gives each chain's flops, edges and polarity. Patterns are written from it,
@@ -101,6 +101,21 @@ verify-bist-fault:
 	$(call verify_run,verify-bist-fault,$(VERIFY_DIR)/bist_fault,netlist_bist_tb,$(BIST_SOURCES) $(BIST_FAULT_ARGS))
 	@grep "^BIST" $(VERIFY_DIR)/bist_fault/netlist_bist_tb.log || true
 	$(call verify_judge,verify-bist-fault,$(VERIFY_DIR)/bist_fault,netlist_bist_tb,NETLIST BIST PASS)
+
+# BIST THROUGH APB
+# The same two runs started and read over APB. The fault run must read status word 0x20011915.
+verify-bist-apb:
+	$(call verify_rvt_copy,$(VERIFY_NETLIST),$(VERIFY_DIR)/bist_apb/netlist.v)
+	$(call verify_run,verify-bist-apb,$(VERIFY_DIR)/bist_apb,netlist_bist_tb,$(BIST_SOURCES) +interface=apb)
+	@grep "^BIST\|^macro" $(VERIFY_DIR)/bist_apb/netlist_bist_tb.log || true
+	$(call verify_judge,verify-bist-apb,$(VERIFY_DIR)/bist_apb,netlist_bist_tb,NETLIST BIST PASS)
+
+verify-bist-apb-fault:
+	$(call verify_rvt_copy,$(VERIFY_NETLIST),$(VERIFY_DIR)/bist_apb_fault/netlist.v)
+	$(call verify_run,verify-bist-apb-fault,$(VERIFY_DIR)/bist_apb_fault,netlist_bist_tb,$(BIST_SOURCES) \
+	  $(BIST_FAULT_ARGS) +interface=apb)
+	@grep "^BIST" $(VERIFY_DIR)/bist_apb_fault/netlist_bist_tb.log || true
+	$(call verify_judge,verify-bist-apb-fault,$(VERIFY_DIR)/bist_apb_fault,netlist_bist_tb,NETLIST BIST PASS)
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 verify-targets: verify-vt verify-scan-wire verify-bist-power

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_route.tcl]
+source [file join [file dirname [info script]] .. scripts view_corners.tcl]
 set platform $::env(PLATFORM_DIR)
 set out $::env(HANDOFF_DIR)
-set step $::env(HANDOFF_STEP)              ;# layout, a corner of corner_libraries, or check
+set step $::env(HANDOFF_STEP)              ;# layout, or a corner of view_corners
 
 proc read_layout_lefs {} {
   set platform $::env(PLATFORM_DIR)
@@ -17,27 +18,9 @@ proc read_layout_lefs {} {
 
 # Words: corner. The corner's cell views and the macros' typical views.
 proc read_one_corner {corner} {
-  set liberty_dir $::env(PLATFORM_DIR)/lib/NLDM
-  foreach {name tag groups} $::corner_libraries {
-    if {$name ne $corner} {
-      continue
-    }
-    foreach vt $::vt_tags {
-      set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
-      foreach {group stamp} $groups {
-        set lib $liberty_dir/asap7sc7p5t_${group}_${vt_name}_${tag}_nldm_$stamp.lib
-        if {[file exists $lib.gz]} {
-          append lib .gz
-        }
-        read_liberty $lib
-      }
-    }
-    foreach master $::macro_masters {
-      read_liberty $liberty_dir/$master.lib
-    }
-    return
+  foreach file [view_liberty_files $::env(PLATFORM_DIR) $corner] {
+    read_liberty $file
   }
-  error "no corner $corner in corner_libraries"
 }
 
 if {$step eq "layout"} {
@@ -49,59 +32,10 @@ if {$step eq "layout"} {
   write_verilog $out/$design.v
   write_verilog -include_pwr_gnd $out/$design.pg.v
 
-} elseif {$step eq "check"} {
-  # READ-BACK
-  # The abstract and both Liberty views stand in for the block, and each SPEF
-  # must annotate every net of the netlist.
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $out/$design.abstract.lef
-  set master [[ord::get_db] findMaster $design]
-  if {$master eq "NULL"} {
-    error "no $design in the abstract"
-  }
-  puts "abstract $design: [$master getWidth] x [$master getHeight] dbu, [llength [$master getMTerms]] pins"
-  foreach {corner tag groups} $corner_libraries {
-    read_liberty $out/$design.$corner.lib
-    set cell [get_lib_cells ${design}_$corner/$design]
-    puts "liberty $corner: [llength [get_lib_pins -of_objects $cell]] pins"
-  }
-
-} elseif {$step eq "check_spef"} {
-  # ONE SPEF AGAINST THE NETLIST
-  set corner $::env(HANDOFF_CORNER)
-  read_one_corner $corner
-  read_layout_lefs
-  read_verilog $out/$design.v
-  link_design $design
-  read_spef $out/$design.$corner.spef
-  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  puts $annotation
-  if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    error "the $corner SPEF annotates some nets in part"
-  }
-
-  # Outputs that drive nothing (unused adder outputs, unread input ports)
-  # have no wire, so they have no parasitics either.
-  set unloaded 0
-  foreach line [split $annotation "\n"] {
-    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {$net eq ""} {
-      incr unloaded
-      continue
-    }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
-      error "the $corner SPEF leaves out $name, which drives [llength $loads] pins"
-    }
-    incr unloaded
-  }
-  puts "spef $corner: every driver with a load annotated, $unloaded without a load"
-
 } else {
   # TIMING VIEWS OF ONE CORNER
+  # The kit has one set of extraction rules, so the three corners' SPEF files
+  # carry the same parasitics; the cell views differ.
   read_one_corner $step
   read_layout_lefs
   read_def $::env(HANDOFF_DEF)

@@ -5,8 +5,10 @@
 # SPEF and Liberty from a session of its own: with several corners loaded,
 # write_timing_model gives the fast view the slow clock-to-output. The
 # Makefile's handoff target adds the standalone constraints and the scan
-# chains, and reads every view back with other tools.
+# chains, and reads every view back with other tools. Logs and the
+# constraints that the timing views are written from go to checks/.
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_THREADS ?= 3
 HANDOFF_DEF ?= $(PNR_DIR)/final.def
 HANDOFF_GDS ?= $(PNR_DIR)/final.gds
@@ -14,17 +16,17 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_NAME := $(HANDOFF_DIR)/skopelos_ed
 
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(HANDOFF_DEF) \
-  HANDOFF_SDC=$(HANDOFF_NAME).views.sdc
+  HANDOFF_SDC=$(HANDOFF_CHECKS)/views.sdc
 
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_NAME).gds $(HANDOFF_NAME).abstract.lef $(HANDOFF_NAME).v $(HANDOFF_NAME).pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME).$(corner).lib $(HANDOFF_NAME).$(corner).spef)
 
 # Words: step, log name, files removed on failure.
 define handoff_step
-	@mkdir -p $(HANDOFF_DIR)
-	@echo "handoff: $(1), log in $(HANDOFF_DIR)/$(2).log"
+	@mkdir -p $(HANDOFF_CHECKS)
+	@echo "handoff: $(1), log in $(HANDOFF_CHECKS)/$(2).log"
 	@$(HANDOFF_ENV) HANDOFF_STEP=$(1) laypnr -threads $(HANDOFF_THREADS) -no_init -exit flow/handoff.tcl \
-	  > $(HANDOFF_DIR)/$(2).log 2>&1 || { tail -30 $(HANDOFF_DIR)/$(2).log; rm -f $(3); exit 1; }
+	  > $(HANDOFF_CHECKS)/$(2).log 2>&1 || { tail -30 $(HANDOFF_CHECKS)/$(2).log; rm -f $(3); exit 1; }
 endef
 
 $(HANDOFF_NAME).gds: $(HANDOFF_GDS)
@@ -39,11 +41,11 @@ $(HANDOFF_NAME).v $(HANDOFF_NAME).pg.v: $(HANDOFF_NAME).abstract.lef ;
 
 # The timing views are written without driving cells on the inputs, since
 # write_timing_model counts the driving cell into every arc.
-$(HANDOFF_NAME).views.sdc: constraints/func.sdc
-	@mkdir -p $(HANDOFF_DIR)
+$(HANDOFF_CHECKS)/views.sdc: constraints/func.sdc
+	@mkdir -p $(HANDOFF_CHECKS)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(HANDOFF_NAME).%.lib: $(HANDOFF_DEF) $(HANDOFF_NAME).views.sdc flow/handoff.tcl scripts/view_corners.tcl $(ROUTE_SETTINGS)
+$(HANDOFF_NAME).%.lib: $(HANDOFF_DEF) $(HANDOFF_CHECKS)/views.sdc flow/handoff.tcl scripts/view_corners.tcl $(ROUTE_SETTINGS)
 	$(call handoff_step,$*,$*,$@ $(HANDOFF_NAME).$*.spef)
 
 $(HANDOFF_NAME).%.spef: $(HANDOFF_NAME).%.lib ;

@@ -69,7 +69,6 @@ check-bump-sources: $(PNR_DIR)/5_place.def
 HANDOFF_MODES := func shift bist
 HANDOFF_JOBS ?= 5
 HANDOFF_PATHS ?= 10
-HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME).$(mode).$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_NAME).chains
 PYTHON_EXE ?= python3
@@ -117,7 +116,7 @@ handoff:
 	  | tee $(HANDOFF_CHECKS)/layout.txt
 	@set -o pipefail; python3 scripts/readback_netlists.py --netlist $(HANDOFF_NAME).v \
 	  --pg-netlist $(HANDOFF_NAME).pg.v | tee $(HANDOFF_CHECKS)/netlists.txt
-	@for corner in $(HANDOFF_CORNERS); do echo "spef $$corner: $$(grep -h '^spef' \
+	@for corner in $(HANDOFF_CORNERS); do echo "spef $$corner: $$(sed -n 's/^spef: //p' \
 	  $(HANDOFF_CHECKS)/func.$$corner.standalone.log)"; done
 	@cat $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(mode).$(corner).compare.txt))
 	@$(MAKE) --no-print-directory verify-scan VERIFY_NETLIST=$(HANDOFF_NAME).v VERIFY_CHAINS=$(HANDOFF_NAME).chains \

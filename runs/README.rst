@@ -213,3 +213,13 @@ record Equivalence from reset.
      - 0
      - 30,286
      - Release build at 29b67d2
+   * - rel-3
+     - 0e0ced1
+     - whole sign-off, hand-off views
+     - +9.7
+     - 0
+     - +9.9
+     - 17 edges, free tracks
+     - 0
+     - 30,286
+     - Release 1.0

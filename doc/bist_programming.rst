@@ -7,7 +7,8 @@ APB register file or through the TAP. Both interfaces reach the same
 controller and see the same status word. The registers, the data registers
 and their fields are specified in the Skopelos-ED interface (sections APB
 registers, Memory BIST and TAP). This note gives the sequences that drive
-them, as the RTL implements them and as the netlist BIST bench runs them.
+them, as the RTL implements them and as the netlist BIST bench runs them
+on the final netlist, through both interfaces (run record Release 1.0).
 
 ``scan_en`` and ``test_mode`` must be 0 during a run, and ``clk`` must run.
 ``pclk`` or ``tck`` needs to run only for the interface in use.
@@ -79,6 +80,13 @@ which is 768 ``pclk`` cycles.
 
 When step 2 finds an earlier APB start still pending, the fields are
 written, the start is dropped and the transfer ends with ``pslverr`` high.
+
+The netlist BIST bench runs these steps when started with
+``+interface=apb`` (``make verify-bist-apb``). It polls every 250 ``pclk``
+cycles and also reads BIST_CTRL back after the run. Every transfer of its
+runs took exactly one wait state. The bench does not try partial byte
+strobes, a start while an APB start is pending, or the resets during a
+run on the netlist.
 
 Through the TAP
 ---------------

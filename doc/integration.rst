@@ -6,90 +6,123 @@ once. It takes coded tiles on a 128-bit AXI4-Stream port and delivers
 decoded block headers and coefficients on a 64-bit valid/ready stream. An
 APB register file and an IEEE 1149.1 TAP give access to the memory BIST of
 its ten SRAM macros. The block is hardened flat in ASAP7 for 800 MHz, with
-16 scan chains. It is 297.27 um by 198.18 um, and its macros stand in one
-row along the south edge.
+16 scan chains. It is 290.412 um by 193.590 um (56,221 um2), and its macros
+stand in one row along the south edge.
 
 What is seen at the ports and registers is specified in the Skopelos-ED
 interface. How the engine meets it, with the floorplan, clock tree and power
 grid, is in the Skopelos-ED plan. BIST programming is described in the
 Skopelos-ED BIST programming note.
 
+Figures in this note come from release 1.0 (run record Release 1.0) unless
+a row names another run. The block is not signed off, because the sign-off's
+mutant draw is open. Timing, power and drop figures that pass
+through the macros rest on their typical-only views and are estimates.
+
 Hand-off views
 --------------
 
-The views are built from the routed design, the final DEF and its GDS that
-``make gds`` leaves in ``build/pnr``. The ECO target rewrites both, so the
-views follow an ECO too. ``make handoff`` writes them into ``build/handoff``
-and then reads each one back.
+``make handoff`` builds the views from the routed design (the final DEF and
+its GDS in ``build/pnr``) into ``build/handoff``, and then reads each one
+back with a tool other than the one that wrote it. The logs and reports of
+the read-back are in ``build/handoff/checks``.
 
-==============================  ==============================================
-File                            Contents
-==============================  ==============================================
-``skopelos_ed.gds``             layout, a copy of ``build/pnr/final.gds``
-``skopelos_ed.abstract.lef``    abstract, class BLOCK, signal pins on M4 and
-                                M5, VDD and VSS on M9, every used layer
-                                blocked over the die
-``skopelos_ed.slow.lib``        timing view at SS, 0.63 V, 100 C, mode
-                                ``func``
-``skopelos_ed.fast.lib``        timing view at FF, 0.77 V, 0 C, mode ``func``
-``skopelos_ed.v``               final netlist without supply pins
-``skopelos_ed.pg.v``            final netlist with VDD and VSS on every cell
-``skopelos_ed.slow.spef``       parasitics for the slow corner
-``skopelos_ed.fast.spef``       parasitics for the fast corner
-``skopelos_ed.func.sdc``        constraints of mode ``func``
-``skopelos_ed.shift.sdc``       constraints of mode ``shift``
-``skopelos_ed.bist.sdc``        constraints of mode ``bist``
-==============================  ==============================================
+====================================  ====================================  ==========================
+File                                  Contents                              Read back by
+====================================  ====================================  ==========================
+``skopelos_ed.gds``                   layout, a copy of the final GDS       KLayout: one top cell, the
+                                                                            die outline, every DEF
+                                                                            component, a label on
+                                                                            every pin
+``skopelos_ed.abstract.lef``          abstract, class BLOCK: signal pins    KLayout: size, pin names
+                                      on M4 and M5, VDD and VSS on M9,      and layers against the
+                                      every used layer blocked over the     DEF, pins by edge
+                                      die
+``skopelos_ed.v``                     final netlist with scan and BIST,     Yosys
+                                      without supply pins
+``skopelos_ed.pg.v``                  the same with VDD and VSS on every    Yosys: the same cells, and
+                                      cell                                  every cell on both supplies
+``skopelos_ed.{slow,typical,fast}``   timing view (``.lib``) and            OpenSTA: the views' pins
+                                      parasitics (``.spef``) at SS          against the abstract; each
+                                      (0.63 V, 100 C), TT and FF            SPEF annotates every loaded
+                                      (0.77 V, 0 C)                         net of the netlist
+``skopelos_ed.MODE.CORNER.sdc``       standalone constraints of ``func``,   OpenSTA: same worst paths
+                                      ``shift`` and ``bist`` at each        as the project's own
+                                      corner                                constraints
+``skopelos_ed.chains``                scan chain definition                 the simulator: every chain
+                                                                            flushed through the netlist
+====================================  ====================================  ==========================
 
 Both netlists keep the fill, decap and tap cells, so they match the DEF,
 the GDS and the SPEF instance for instance.
 
-Each timing view is written in a session of its own, with only its corner's
-libraries loaded. With both corners loaded, the fast view would take the
-slow corner's clock-to-output and hide hold misses at the level above. The
-views come from a copy of the functional constraints without the
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view is written in a session of its own, with only its
+corner's libraries loaded. With several corners loaded, the fast view would
+take the slow corner's clock-to-output and hide hold misses at the level
+above. The views come from the functional constraints without the
 ``set_driving_cell`` lines, because the model would otherwise count the
 driving cell into every arc. Their clocks are propagated, so each arc
-includes the block's own clock tree. The macros have typical views only, so
-every arc that passes a macro is an estimate.
+includes the block's own clock tree. Every arc that passes a macro rests on
+the macro's typical view.
 
-The platform's extraction rules hold one process model, so the two SPEF
-files are extracted alike. Their corners differ only in the Liberty that
-the timer reads with them.
+The kit's extraction rules hold one process model, so the three SPEF files
+carry the same parasitics. Their corners differ only in the cell views that
+the timer reads with them. They come from the layout tool's extraction,
+which reads the worst setup path 6 ps worse than the sign-off's own
+(+3.5 ps against +9.7 ps at SS in ``func``).
 
-The mode SDC files are copies of the block's constraints, as sign-off reads
-them. They find the BIST select register and the scan flops by query and
-take the port budgets' reference from the block's clock tree, so they must
-be read with the final netlist and with ``::clock_tree_built`` set to 1.
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
 
-After the views are written, ``make handoff`` checks that each is present
-and not empty and that the GDS equals its source. openroad then reads the
-abstract and both Liberty views, and links the netlist with each SPEF.
-Every driver with a load must be annotated.
-Drivers that have no load (unused adder outputs and unread input ports)
-have no wire and are counted apart. The logs are in ``build/handoff``.
+The project's constraints measure the clock trees when they are read, so
+they need the signed-off netlist and a helper of the sign-off install. The
+hand-off constraints are plain SDC, one file for each mode and corner,
+which source nothing and search nothing:
+
+* The port budgets of the project count from the mean clock arrival at the
+  block's registers. In the plain files that arrival is a number, measured
+  on the final tree at the file's corner, added to each input delay and
+  taken from each output delay. Each file's header gives the arrivals.
+* The BIST select register and the scan flops' SE pins are named pin by
+  pin, in place of the searches.
+* A bound set with ``-ignore_clock_latency`` counts a budget without the
+  clock arrival. Where such a bound times a path from or to a budgeted port
+  (the resets into the stream and APB outputs, for example), the plain file
+  repeats it for those ports with the arrival taken back out.
+* Every exception keeps the comment with its reason from the project's
+  constraints.
+
+``scripts/standalone_sdc.tcl`` writes each file from the project's
+constraints on the hand-off netlist and SPEF, and then reads it back on its
+own. For setup and hold, the worst paths of the block and of each clock,
+and the worst path to every endpoint that an input reaches and to every
+output, must start and end at the same pins under both, with slacks within
+1 ps. The files are valid for this netlist only.
 
 Pins
 ----
 
 Signal pins lie on three edges. The south edge carries none, because the
-macro row lies along it.
+macro row lies along it. Spans are measured along the edge from the die's
+south-west corner, to the pins' centres.
 
-=====  =====  =======  ================  ==============================  =======
-Edge   Layer  Pins     Span (um)         Ports                           Clock
-=====  =====  =======  ================  ==============================  =======
-west   M4     151      90.0 to 149.7     ``s_axis_*`` (bitstream input)  ``clk``
-east   M4     68       97.2 to 146.7     ``dec_*`` (decoded output)      ``clk``
-north  M5     128      124.1 to 161.5    ``clk``, ``rst_n``              ``clk``
-                                         APB (``p*``)                    ``pclk``
-                                         TAP (``tck``, ``trst_n``,       ``tck``
-                                         ``tms``, ``tdi``, ``tdo``)
-                                         ``scan_en``, ``test_mode``,     shift
-                                         ``scan_in``, ``scan_out``
-=====  =====  =======  ================  ==============================  =======
+=====  =====  ====  ==============  ==============================  =======
+Edge   Layer  Pins  Span (um)       Ports                           Clock
+=====  =====  ====  ==============  ==============================  =======
+west   M4     151   90.0 to 166.0   ``s_axis_*`` (bitstream input)  ``clk``
+east   M4     68    90.0 to 100.1   ``dec_*`` (decoded output)      ``clk``
+north  M5     128   120.6 to 169.7  ``clk``, ``rst_n``              ``clk``
+                                    APB (``p*``)                    ``pclk``
+                                    TAP (``tck``, ``trst_n``,       ``tck``
+                                    ``tms``, ``tdi``, ``tdo``)
+                                    ``scan_en``, ``test_mode``,     shift
+                                    ``scan_in``, ``scan_out``
+=====  =====  ====  ==============  ==============================  =======
 
-Spans are measured along the edge from the die's south-west corner. The
-west and east pins start above 90 um, clear of the level-line stacks. The
+The west and east pins start 90 um up, clear of the level-line stacks. The
 protocols of the three interfaces are given in the Skopelos-ED interface
 (sections Bitstream input, Decoded output, APB registers and TAP).
 
@@ -114,35 +147,67 @@ to its own domain and to the others is given in the Skopelos-ED interface
 (section Resets). With ``test_mode`` high the resets bypass their
 synchronizers, so the tester controls them.
 
+Insertion delay from the clock pin to the registers' clock pins, as the
+mean of the rising-edge registers, from the sign-off's clocks check in mode
+``func`` (release sign-off):
+
+=========  ========  ========  ========
+Clock      SS (ps)   TT (ps)   FF (ps)
+=========  ========  ========  ========
+``clk``    258.6     194.6     158.7
+``pclk``   78.8      57.6      45.6
+``tck``    102.0     74.9      59.9
+=========  ========  ========  ========
+
+The skew at ``clk``'s registers is 23.8 ps, and the registers on port paths
+lie within 12.3 ps of the mean. The standalone constraints carry the same
+arrivals measured on the hand-off SPEF, which differ from these by 0.7 ps
+at most (the headers of the ``func`` files). The level above balances its
+clock tree to the block's clock pins with these delays, or times the block
+flat.
+
 Timing modes
 ------------
 
-The block is timed in three modes, each at the slow and the fast corner
-with setup and hold.
+The block is timed in three modes, each at SS, TT and FF with setup and
+hold.
 
-=========  ===========================  ==================  =============================
-Mode       File                         Clocks              Case analysis
-=========  ===========================  ==================  =============================
-``func``   ``skopelos_ed.func.sdc``     as in the table     ``scan_en`` = 0,
-                                        above               ``test_mode`` = 0,
-                                                            BIST select register gives
-                                                            ``bist_sel`` = 0
-``shift``  ``skopelos_ed.shift.sdc``    all three at 10 ns  SE of every scan flop = 1,
-                                        from one source     ``test_mode`` = 1
-``bist``   ``skopelos_ed.bist.sdc``     as ``func``         ``scan_en`` = 0,
-                                                            ``test_mode`` = 0,
-                                                            BIST select register gives
-                                                            ``bist_sel`` = 1
-=========  ===========================  ==================  =============================
+=========  ====================  ==============================  =============================
+Mode       Clocks                Use                             Case analysis
+=========  ====================  ==============================  =============================
+``func``   as in the table       decoding                        ``scan_en`` = 0,
+           above                                                 ``test_mode`` = 0,
+                                                                 BIST select register gives
+                                                                 ``bist_sel`` = 0
+``shift``  all three at 10 ns    scan shift on the tester        SE of every scan flop = 1,
+           from one source                                       ``test_mode`` = 1
+``bist``   as ``func``           a BIST run at speed             ``scan_en`` = 0,
+                                                                 ``test_mode`` = 0,
+                                                                 BIST select register gives
+                                                                 ``bist_sel`` = 1
+=========  ====================  ==============================  =============================
 
 In ``shift`` the enable is held at 1 on the scan flops' SE pins rather than
 at the ``scan_en`` port. Held at the port, it would also hold the clock
 gates' test enable at 1, and OpenSTA would then pass no clock through them
-and leave the registers behind them untimed. The BIST select is a register
-in the BIST controller, so ``func`` and ``bist`` set its output pin, with the
-value that its QN output needs. Both modes bound every crossing by a
-maximum delay of 1.25 ns without clock latency and release it from hold.
-Each of these exceptions has its reason written beside it in the file.
+and leave the registers behind them untimed. ``func`` and ``bist`` set the
+BIST select register's output pin, with the value that its QN output needs.
+Both modes bound every crossing by a maximum delay of 1.25 ns without clock
+latency and release it from hold.
+
+Worst slack of the sign-off (release sign-off):
+
+=========  ========  ========  ========  ========  ========  ========
+Mode       Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+=========  ========  ========  ========  ========  ========  ========
+``func``   +9.7      +256.5    +387.4    +21.4     +14.6     +9.9
+``shift``  +663.0    +777.4    +815.2    +21.4     +14.6     +9.9
+``bist``   +9.7      +256.5    +387.4    +21.4     +14.6     +9.9
+=========  ========  ========  ========  ========  ========  ========
+
+Figures are in ps. The worst setup paths run from the read data of mode
+bank ``u_mode_1`` into the range decoder's first stage, and rest on the
+macro's typical view.
 
 Port budgets
 ------------
@@ -176,7 +241,21 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. Signals route on M2 to
 M7, and M8 and M9 carry power only. The abstract gives VDD and VSS as
-vertical straps on M9, 1.6 um wide.
+vertical straps on M9, 1.6 um wide, where the bumps land. The M8 straps
+under them are covered by the abstract's obstructions.
+
+===================================  ===================  ==========================
+Case                                 Figure               Run
+===================================  ===================  ==========================
+dense-decode workload, TT            75.2 mW              release sign-off
+full BIST run                        0.80 x the workload  ``make verify-bist-power``
+static drop at the workload, VDD     1.27% (8.9 mV)       release sign-off
+static drop at the workload, VSS     1.29% (9.0 mV)       release sign-off
+===================================  ===================  ==========================
+
+The macros' power is what their views and the plan state, so the power and
+drop figures are estimates. The workload is the larger case, so it sets the
+drop limit.
 
 The plan places the bumps in a 50 um array of 6 columns and 4 rows centred
 on the die, VDD and VSS alternating as a checkerboard, each fed over its
@@ -210,9 +289,10 @@ Scan
 ----
 
 The block has 16 scan chains, from ``scan_in[n]`` to ``scan_out[n]``, of
-about 1,117 flops each, balanced to within one flop. ``scan_en`` selects shift and ``test_mode`` routes
-the resets straight from their pins. Both must be 0 in functional use. In
-shift, ``clk``, ``pclk`` and ``tck`` run from one tester source.
+1,148 or 1,149 flops each, with 5 lockup latches in all. ``scan_en``
+selects shift and ``test_mode`` routes the resets straight from their
+pins. Both must be 0 in functional use. In shift, ``clk``, ``pclk`` and
+``tck`` run from one tester source.
 
 * The scan flops have only a QN output, so every flop inverts. The chain
   definition records the polarity of each chain.
@@ -223,10 +303,10 @@ shift, ``clk``, ``pclk`` and ``tck`` run from one tester source.
 * Synchronizers, reset synchronizers and the TAP's asynchronously reset
   flops are not on the chains.
 
-``make scan-chains`` traces the chains on the routed DEF and writes the
-chain definition ``build/pnr/skopelos_ed.chains``. The file is text, with
-comment lines starting with ``#``. Each chain opens with a header line,
-followed by one line for each element from ``scan_in`` to ``scan_out``:
+``scripts/scan_chains.py`` traces the chains on the routed DEF and writes
+the chain definition. The file is text, with comment lines starting with
+``#``. Each chain opens with a header line, followed by one line for each
+element from ``scan_in`` to ``scan_out``:
 
 ::
 
@@ -235,11 +315,12 @@ followed by one line for each element from ``scan_in`` to ``scan_out``:
   - lockup <instance> <cell> <clock> <low|high> <inversions>
   - gate <instance> <cell> scan_en <inversions>
 
-Positions count flops from 0 at ``scan_in``. The last field counts the
-inversions from ``scan_in`` up to and including the element, inverters of
-the tree included. A lockup latch and the ``scan_out`` gate pass the bit
-unchanged and add no shift cycle. ``inverting`` gives the polarity of the
-whole chain.
+Instances are named as in the DEF, with brackets escaped. Positions count
+flops from 0 at ``scan_in``. The last field counts the inversions from
+``scan_in`` up to and including the element, inverters of the tree
+included. A lockup latch and the ``scan_out`` gate pass the bit unchanged
+and add no shift cycle. ``inverting`` gives the polarity of the whole
+chain.
 
 A bit at position p reaches ``scan_out`` after (flops − 1 − p) further
 rising edges, and a bit applied at ``scan_in`` reaches ``scan_out`` after as
@@ -249,11 +330,33 @@ other ``tck`` flops follow it. That flop captures its bit at the falling
 edge of the same period in which ``scan_in`` changed, so this chain moves a
 bit from ``scan_in`` to ``scan_out`` in one rising edge fewer than its flop
 count. It is the chain whose position 0 has the edge ``fall`` in the chain
-definition (chain 15 on the current layout).
+definition (chain 15 in release 1.0, 1,149 flops and 1,148 edges).
 
-Open points
+BIST hookup
 -----------
 
-The open items and their latest figures are kept in the open list of the
-README. Until the block passes sign-off, its views serve floorplanning and
-early timing at the level above, not the level's own sign-off.
+The BIST needs no pin of its own. It is started and read through APB or
+through the TAP, as the Skopelos-ED BIST programming note describes, and
+runs on ``clk``. ``scan_en`` and ``test_mode`` must be 0 during a run. A run
+with the default settings takes 11,264 ``clk`` cycles (14.1 us at
+800 MHz), and a start takes the engine out of decoding until the run ends.
+The final netlist runs it through both interfaces, clean and with a planted
+fault (``make verify-bist``, ``verify-bist-fault``, ``verify-bist-apb`` and
+``verify-bist-apb-fault``).
+
+What the level above provides
+-----------------------------
+
+* ``clk`` at 800 MHz, ``pclk`` at up to 200 MHz and ``tck`` at up to 50 MHz,
+  each balanced to the insertion delays above, and in shift one 100 MHz
+  source on all three.
+* ``rst_n``, ``presetn`` and ``trst_n``, asserted asynchronously, each
+  reaching the block within one period of its clock.
+* The port budgets above, from inputs driven as by ``BUFx2_ASAP7_75t_R`` and
+  outputs loaded with at most 10 fF.
+* ``scan_en`` and ``test_mode`` held at 0 outside test, and the 16 scan
+  ports wired to the tester's channels.
+* VDD and VSS through the bump array placed by the rule above, with no drop
+  of its own between the bumps and the M9 straps.
+* No routing over the block: every layer up to M9 is blocked in the
+  abstract.

@@ -11,13 +11,16 @@ block is hardened flat in ASAP7 with 16 scan chains.
 
 ![Routed layout of the release build](doc/layout.png)
 
-**Status: SIGNOFF OPEN.** The full-size design is built to GDS from a clean
-worktree and judged by the sign-off command in every mode (run record
-Release build at 29b67d2). The layout ran at commit 809e678 and the
-sign-off at 29b67d2, and the commits between change no RTL, constraint,
-synthesis or layout file. Every check passes but the mutant draw,
-which catches 25 of 30 mutants against the 26 needed and stays on the
-pending list. The figures below come from that build unless a row names
+**Release 1.0 (tag `v1.0`): not signed off.** The release was built from
+one clean checkout in the project's folder (run record Release 1.0): the
+layout stages at 4d74833, `make signoff` at 0e0ced1 and `make handoff` at
+a3cbe84, the checkout moving forward between the steps. The commits from
+4d74833 to the tag add the BIST runs over APB, the hand-off scripts and
+documents, and change no RTL, constraint, synthesis or layout-stage file,
+so the three steps describe one design. The verdict is SIGNOFF OPEN: 27 checks
+of the sign-off command pass, and the mutant draw, which catches 25 of 30
+mutants against the 26 needed, stays on the pending list, so the release is
+not signed off. The figures below come from that build unless a row names
 another run. The RTL has not changed since its freeze at d6e6b37.
 
 Timing, power and IR figures that involve the macros rest on their
@@ -42,33 +45,37 @@ typical-only views (timing derated by 10%), so they are estimates.
 | BIST power against the workload | workload is the larger case | 0.80 x the workload (estimate) | `make verify-bist-power` | met |
 | Scan chains | 16, within 2% of each other | 1,148 to 1,149 flops (0.09%), 5 lockup latches | floorplan check, scan shift simulation | met |
 | Scan wiring | under 10% of signal wire | 2.6% | `make verify-scan-wire`, final DEF | met |
-| BIST on the final netlist through the TAP | all ten macros, within 20,000 cycles, passing | 11,264 cycles, pass; a planted fault is found at its macro and address | `make verify-bist` | met |
+| BIST on the final netlist through the TAP and APB | all ten macros, within 20,000 cycles, passing | 11,264 cycles through each, pass; a planted fault is found at its macro and address (status 0x20011915 through both) | `make verify-bist`, `verify-bist-fault`, `verify-bist-apb`, `verify-bist-apb-fault` | met |
 | Testbench, coverage | every run passes; 90% of lines and branches | 12 of 12 runs; coverage check passes | release sign-off | met |
 | Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30); control draw 19 of 20 | release sign-off | open |
 | DRC, LVS, routing | no marker beyond a stock block's | the kit's DRC deck passes on 120 of 600 windows that the sign-off drew; LVS and the router's check pass | release sign-off | met |
 | Crossings, electrical, equivalence | pass | pass | release sign-off | met |
+| Hand-off views | GDS, abstract, netlists, Liberty and SPEF at SS, TT and FF, standalone constraints of each mode, scan chains; each read back by another tool | 20 views, each read back; the standalone constraints give the project's worst paths within 0.001 ps in every mode and corner | `make handoff` | met |
 
 ## Closed and open
 
-Closed at 29b67d2: the specification, review and interface documents; the
-reference model and its vectors; the full RTL at four candidates; the
+Closed in release 1.0: the specification, review and interface documents;
+the reference model and its vectors; the full RTL at four candidates; the
 testbench with twelve runs, coverage and the BIST and reset runs; the
 constraints of the three modes; synthesis, floorplan, power grid, scan
 insertion and stitching, placement, clock trees, routing, GDS and the ECO
-stage; the project's own checks, each seen to fail on a bad input. Every
-check of the sign-off command passes on the release build but the mutant
-draw. The closure work is recorded class by class in `runs/` (IR drop,
-setup, routing, electrical, crossings, mutants).
+stage; the project's own checks, each seen to fail on a bad input; the
+hand-off views with their read-back, the integration notes and the BIST
+programming note. Every check of the sign-off command passes on the release
+build but the mutant draw. The closure work is recorded class by class in
+`runs/` (IR drop, setup, routing, electrical, crossings, mutants), and the
+release in the run record Release 1.0.
 
 Open (each is in `signoff/pending` or named below):
 
-* The mutant draw catches 25 of 30 against 26 (pending row ``mutants``).
-  Survivors 2, 17 and 28 are reached by no stream that the interface
-  allows, 8 needs a data beat after ``tlast`` that the interface forbids,
-  and 7 moves only the first status refresh after ``presetn``, whose timing
-  the interface leaves open (run record Mutant draw on the bench, second round). The check for the
-  sixth survivor rests on the specification's turn order after a core
-  reset, which the plan now states.
+* The mutant draw catches 25 of 30 against 26 (pending row ``mutants``),
+  so release 1.0 is not signed off. Survivors 2, 17 and 28 are reached by
+  no stream that the interface allows, 8 needs a data beat after ``tlast``
+  that the interface forbids, and 7 moves only the first status refresh
+  after ``presetn``, whose timing the interface leaves open (run record
+  Mutant draw on the bench, second round). The check for the sixth
+  survivor rests on the specification's turn order after a core reset,
+  which the plan now states.
 * Survivor 28 is a compare in the context model (``dr == 2`` for chain
   position 1 in ``far_base_hit``) that, by the analysis in the mutant record,
   no scan order reaches, so that logic
@@ -83,14 +90,18 @@ Open (each is in `signoff/pending` or named below):
   consensus term of the raw reset, which the floorplan stage removes
   (run record Crossings: the APB reset bypass and a lockup latch on a synchronizer). The equivalence check covers the
   edit, but the netlist that synthesis writes still carries the term.
-* Hand-off: `make handoff` builds eleven views from the release database
-  (run record Release build at 29b67d2), but the constraints handed off are
-  the project's own, which source a helper of the sign-off install, and
-  there is no typical-corner Liberty or SPEF yet. Release 1.0 is not
-  tagged.
 * The static drop is the block's own. The level above must add nothing
   between its bumps and the block's M9 straps, and must place the block
   on its bump grid as the integration notes say (section Power).
+* The abstract gives VDD and VSS on M9 only, where the bumps land. The M8
+  straps are obstructions, not pins, because the power grid makes its pins
+  on the top layer; supply pins on M8 as well would need the grid and the
+  whole layout built again.
+* The hand-off SPEF and Liberty views come from the layout tool's
+  extraction, which reads the worst setup path 6 ps worse than the
+  sign-off's own (+3.5 ps against +9.7 ps at SS). The standalone
+  constraints hold for this netlist only, one file for each mode and
+  corner, since they carry the measured clock arrivals as numbers.
 
 ## Building and testing
 
@@ -109,7 +120,7 @@ early sign-off check on the placed DEF, and the check that the committed
 bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
-that passed and failed, and takes about 20 minutes (19 minutes in a clean-clone run at 8c2be57).
+that passed and failed, and takes about 20 minutes (21 minutes in a clean-clone run at a3cbe84 with an empty environment, beside the release hand-off).
 
 | Target | What it does |
 |---|---|
@@ -119,12 +130,16 @@ that passed and failed, and takes about 20 minutes (19 minutes in a clean-clone 
 | `make place` | floorplan, scan swap, power grid, scan stitch, placement |
 | `make gds`, `make eco` | clock tree, routing, finish, GDS; one ECO round |
 | `make verify` | scan shift, four-state, BIST and target checks on the final netlist |
-| `make handoff` | GDS, abstract LEF, Liberty, netlist, SPEF and SDC views |
+| `make handoff` | the hand-off views of the routed design, each read back by another tool (integration notes, section Hand-off views) |
 | `make bump-sources` | the bump feed points of the static IR check, from the placed grid |
 | `make layout-picture` | the picture above, from the final DEF |
 | `make signoff` | everything from the sources to GDS, the sign-off's extraction and the ECO, the project's checks on the final design, then the sign-off command |
 
-`make signoff` takes about three hours on 8 cores and up to 36 GB.
+`make signoff` takes about three hours on 8 cores and up to 36 GB (2 hours
+16 minutes after a 37-minute layout in release 1.0). `make handoff` then
+takes about 40 minutes at five jobs and writes every view into
+`build/handoff`; the integration notes (section Hand-off views) list them
+and the tool that reads each one back.
 
 ## Tools
 
@@ -133,7 +148,10 @@ synthesis tool, a place-and-route tool that takes OpenROAD's commands, a
 four-state simulator and an equivalence checker. Their versions, make
 includes and the step each one runs are in `tools/README.rst`. Open tools
 do the rest: Verilator (the testbench, as sign-off runs it), OpenROAD
-(pictures), KLayout (the GDS merge) and Python 3.
+(pictures), KLayout (the GDS merge and the read-back of the GDS and the
+abstract), OpenSTA (the standalone constraints and the read-back of the
+timing views), Yosys (the read-back of the netlists) and Python 3 with the
+klayout module (`PYTHON_EXE`).
 
 ## Documents
 

@@ -242,7 +242,8 @@ Power
 The block has one supply, VDD, and one ground, VSS. Signals route on M2 to
 M7, and M8 and M9 carry power only. The abstract gives VDD and VSS as
 vertical straps on M9, 1.6 um wide, where the bumps land. The M8 straps
-under them are covered by the abstract's obstructions.
+under them are no pins, because the level above could reach them only
+through the block's own M9, which the abstract blocks.
 
 ===================================  ===================  ==========================
 Case                                 Figure               Run

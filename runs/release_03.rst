@@ -299,6 +299,7 @@ What the read-back does not cover:
   at FF against +9.9 ps).
 * The Liberty views were read and their pins compared, but their arcs were
   not compared with flat timing of the netlist.
-* The abstract gives the supply pins on M9 only; M8 is an obstruction.
+* The abstract gives the supply pins on M9 only. M8 is an obstruction,
+  since it lies under the block's own M9, which the abstract blocks.
 * The GDS was compared with the DEF by cells, outline and pin labels only;
   the sign-off's DRC and LVS judged the same file.

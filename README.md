@@ -93,10 +93,10 @@ Open (each is in `signoff/pending` or named below):
 * The static drop is the block's own. The level above must add nothing
   between its bumps and the block's M9 straps, and must place the block
   on its bump grid as the integration notes say (section Power).
-* The abstract gives VDD and VSS on M9 only, where the bumps land. The M8
-  straps are obstructions, not pins, because the power grid makes its pins
-  on the top layer; supply pins on M8 as well would need the grid and the
-  whole layout built again.
+* The abstract gives VDD and VSS on M9 only, where the bumps land, and not
+  on M8 as well. An M8 pin would lie under the block's own M9 straps, which
+  the abstract blocks, so the level above could not reach it; the supply
+  enters only through the bumps on M9.
 * The hand-off SPEF and Liberty views come from the layout tool's
   extraction, which reads the worst setup path 6 ps worse than the
   sign-off's own (+3.5 ps against +9.7 ps at SS). The standalone

@@ -245,6 +245,49 @@ full, while ``rst_n`` is low or the core is leaving reset, and while a BIST
 run holds the engine. A source that keeps the room rule therefore never sees
 ``s_axis_tready`` low because of the other slot.
 
+Streams that break the rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source that breaks the tile order or the beat rules must not hang the
+block or reach the other slot. Each slot keeps to its own tile order and
+regains it at the next descriptor, so the other slot's words and their order
+are unchanged and the next legal tile of the faulty slot decodes normally.
+Only the words of the faulty tile are undefined where the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violation
+     - Outcome
+   * - a data beat where a descriptor is due (after the beat with
+       ``s_axis_tlast``)
+     - the beat is taken and dropped, and so is every further data beat up
+       to the next descriptor. The tile before it decodes as if the beat had
+       not been sent, reading zero bits past its last byte.
+   * - ``s_axis_tlast`` on a descriptor or image beat
+     - ignored. The tile decodes normally.
+   * - the last data beat of a tile without ``s_axis_tlast``
+     - a descriptor or image beat where a data beat is due ends the tile's
+       data as ``s_axis_tlast`` would, and is then taken as the next
+       descriptor. While no such beat arrives the slot waits for more data,
+       as it does for a slow source.
+   * - fewer than 384 image beats before the first data beat
+     - the load ends at the first data beat. The copy words and mode bank
+       words whose beats arrived are written (a mode bank word needs both of
+       its beats), the rest keep the slot's previous CDFs, and the tile
+       decodes from them. Its words are undefined.
+   * - ``s_axis_tkeep`` not contiguous on a data beat
+     - the beat counts as if every byte from 0 up to its highest kept byte
+       were kept, and the bytes in the gaps are decoded as they are on
+       ``s_axis_tdata``. A beat with no kept byte counts as byte 0 alone.
+       ``s_axis_tkeep`` of descriptor and image beats is ignored. The
+       tile's words are undefined when the gaps hold coded data.
+   * - a beat presented while ``s_axis_room`` of its slot is low
+     - the beat is taken when ``s_axis_tready`` is high, as usual. Once the
+       slot's FIFO is full, ``s_axis_tready`` stays low for both slots until
+       the slot's decoder frees an entry, so the other slot's words are
+       delayed but unchanged.
+
 Decoded output
 --------------
 

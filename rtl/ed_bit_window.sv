@@ -22,6 +22,7 @@ module ed_bit_window
   // TILE CONTROL
   input  logic                    tile_open,
   input  logic                    tile_close,
+  input  logic                    between_tiles, // a descriptor is due
 
   // DECODER
   output logic [WINDOW_LOOK-1:0]  window_bits,
@@ -71,7 +72,9 @@ module ed_bit_window
     end
   end
   assign take_data = open_q && !ended_q && beat_valid && !beat_user && count_left <= 8'(WINDOW_LOOK);
-  assign drop_data = discard_q && beat_valid && !beat_user;
+  // Data beats where a descriptor is due are dropped, so a source that sends them cannot hold
+  // the slot.
+  assign drop_data = (discard_q || between_tiles) && beat_valid && !beat_user;
   assign appended = {beat_bits, {WINDOW_LOOK{1'b0}}} >> count_left;
 
   always_ff @(posedge clk) begin
@@ -88,6 +91,9 @@ module ed_bit_window
         ended_q <= beat_last;
       end else begin
         count_q <= count_left;
+        // A descriptor or image beat where data is due ends the data as tlast would.
+        if (open_q && beat_valid && beat_user)
+          ended_q <= 1'b1;
       end
     end
   end
@@ -112,7 +118,7 @@ module ed_bit_window
     end else begin
       if (tile_open)
         open_q <= 1'b1;
-      if (drop_data && beat_last)
+      if ((drop_data && beat_last) || (beat_valid && beat_user))
         discard_q <= 1'b0;
     end
   end

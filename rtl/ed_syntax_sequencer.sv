@@ -272,6 +272,7 @@ module ed_syntax_sequencer
     .side_pop      (side_pop),
     .tile_open     (tile_open),
     .tile_close    (tile_close),
+    .between_tiles (tile_state == TILE_IDLE),
     .window_bits   (window_bits),
     .window_ready  (window_ready),
     .consume_valid (consume_valid),
@@ -1214,6 +1215,9 @@ module ed_syntax_sequencer
           image_write = 1'b1;
           if (image_count_q == 9'(IMAGE_BEATS - 1))
             tile_next = TILE_START;
+        end else if (beat_valid && !beat_user) begin
+          // A data beat ends a short image, and the tile decodes from the CDFs as they stand.
+          tile_next = TILE_START;
         end
       end
 

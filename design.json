@@ -74,6 +74,12 @@
       "+test=tiles",
       "+test=chains",
       "+test=flow",
+      "+test=bad_order",
+      "+test=bad_last",
+      "+test=no_last",
+      "+test=short_image",
+      "+test=bad_keep",
+      "+test=bad_room",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",

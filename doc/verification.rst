@@ -17,15 +17,21 @@ master, and one task for each run.
 * The source splits a case's beats by slot and keeps each slot's order. In
   every cycle it presents a beat only for a slot whose ``s_axis_room`` bit is
   high, alternating between slots when both have room. It can also leave
-  random gaps and let slot 1 present only once in a number of cycles.
+  random gaps and let slot 1 present only once in a number of cycles. For
+  the runs with broken streams, one slot can present whatever its room, and
+  a slot's beat can be held back for a number of cycles.
 * The checker compares every word taken on the decoded port with the next
   expected word of its slot (``dec_tile``), data and ``dec_last`` together.
   It fails on a missing or extra word, and on a word that changes or is
   withdrawn before it is taken. ``dec_ready`` is always high or random.
+  Where a broken stream leaves a tile's words undefined, the tile has one
+  placeholder among the expected words, which takes any known word up to
+  the tile's word with ``dec_last``.
 * While ``rst_n`` is low, ``s_axis_tready``, ``s_axis_room`` and
   ``dec_valid`` must be low. After reset they must never be unknown.
 * A source that keeps the room rule must never see ``s_axis_tready`` low
-  outside reset and BIST. Every decoding run checks this.
+  outside reset and BIST. Every decoding run checks this, except
+  ``bad_room``.
 * The APB master expects exactly one wait state on every transfer, except the
   first one after ``presetn``. The TAP master changes ``tms`` and ``tdi``
   after the falling edge of ``tck`` and samples ``tdo`` at the rising edge.
@@ -35,7 +41,9 @@ master, and one task for each run.
   and 32 cycles above, and ``dec_valid`` low throughout.
 
 The bench judges no output before all three resets have been low together.
-Every run has a watchdog in ``clk`` cycles. A failing check prints the run,
+Every run has a watchdog in ``clk`` cycles. The runs with broken streams
+also fail as a hang when no beat is taken and no word leaves for 5,000
+cycles, and the message names the violation. A failing check prints the run,
 what was expected and what was seen, then ``BENCH FAIL``, and ends the run.
 A passing run ends on ``BENCH PASS``.
 
@@ -72,6 +80,21 @@ follows on the same slot, with or without an image. The last tile of each
 slot puts, for every left row r, a block on row r and then a block of
 height 4, 8 or 16 whose own rows miss r, so that its all_zero and dc_sign
 contexts change if a block reads a left row outside its own.
+
+Broken streams
+--------------
+
+The runs ``bad_order`` to ``bad_room`` check the table of streams that
+break the rules in the interface specification (Skopelos-ED interface,
+section Streams that break the rules). Each pass loads case small, then
+rebuilds the beats and expected words of one slot in the bench, tile by
+tile, while the other slot decodes its legal stream at the same time. In
+``bad_room`` the source breaks the room rule instead, on cases small and
+mix. The other slot's words must match the case exactly and in order, and
+so must every tile of the faulty slot that the specification defines,
+including the legal tiles after a broken one. A tile whose words are
+undefined must still end with ``dec_last``, and the tile after it loads its
+own image.
 
 Runs
 ----
@@ -118,6 +141,48 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        limited to one beat in seven cycles, and ``dec_ready`` high 45% of
        the time. ``s_axis_tready`` must stay high throughout.
      - O5
+   * - ``bad_order``
+     - Data beats where a descriptor is due, all bytes 0xFF: two before the
+       first descriptor of slot 1 after reset, then in each slot in turn one
+       to five after every tile's ``tlast`` beat, the slot's last tile
+       included, one of them with ``tlast``. A tile that read them instead
+       of zero bits past its last byte would decode differently. Every word
+       of both slots must match the legal case.
+     -
+   * - ``bad_last``
+     - In each slot in turn, ``tlast`` on every descriptor beat, on image
+       beats 0, 255, 256 and 383 of tiles 0 and 1, and on every image beat
+       of tile 2. Every word must match.
+     -
+   * - ``no_last``
+     - Slot 0 drops ``tlast`` on every tile but its last, so the next
+       descriptor ends each tile's data. Slot 1 drops it on tiles 1 and 3,
+       and the descriptor after tile 1 is held back for 3,000 cycles. Every
+       word must match.
+     -
+   * - ``short_image``
+     - A tile that loads an image sends only 100 (slot 0, tile 1), 301
+       (slot 1, tile 1), none (slot 0, tile 2) or 383 (slot 1, tile 2) of
+       its 384 image beats, one pass each. Its words are a placeholder. The
+       next tile loads a full image (tile 2, or tile 0 again after tile 2)
+       and must match, as must the tiles before.
+     -
+   * - ``bad_keep``
+     - Slot 0: ``tkeep`` with gaps on data beats whose gaps hold the tile's
+       own bytes, an empty ``tkeep`` on a one-byte last beat with 0xFF in
+       bytes 1 to 15, an extra last beat with an empty ``tkeep`` and byte 0
+       zero, and ``tkeep`` not all ones on descriptor and image beats.
+       Every word must match. Slot 1: a data beat with an empty ``tkeep``
+       (byte 0 0x5A) inserted in tile 0, and 0xFF bytes in the gaps of a
+       ``tkeep`` of 0x8001 in tile 1. Both tiles are placeholders, and the
+       tiles after them must match.
+     -
+   * - ``bad_room``
+     - Case small with slot 0, then case mix with slot 1, presenting beats
+       whatever their room, with ``dec_ready`` high 50% and 60% of the
+       time. Both slots must match. The source must have presented a beat
+       against the room and seen one refused.
+     -
    * - ``reset_core``
      - Case small. ``rst_n`` asserts in mid-traffic while a word waits, and
        ``s_axis_tready``, ``s_axis_room`` and ``dec_valid`` must fall at

@@ -22,6 +22,13 @@ module skopelos_ed_tb;
   localparam logic [31:0] ENGINE_ID = 32'h5345_0001;
   localparam logic [31:0] BIST_CTRL_RESET = 32'h1000_5500;
 
+  // BEAT AND WORD FIELDS
+  localparam int BEAT_LAST = 144;
+  localparam int BEAT_USER = 145;
+  localparam int WORD_LAST = 64;
+  localparam int WORD_FREE = 66;           // placeholder for an undefined tile
+  localparam int IMAGE_BEATS = 384;
+
   // TAP
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST_CFG = 4'b0100;
@@ -120,6 +127,7 @@ module skopelos_ed_tb;
   int          slot_beats [0:1];
   int          slot_beat [0:1][0:MAX_BEATS-1];
   int          word_count [0:1];
+  longint      free_words [0:1];   // words taken for placeholders
   longint      symbol_count [0:1];
   longint      symbol_count_64;
 
@@ -132,6 +140,12 @@ module skopelos_ed_tb;
   int          src_next [0:1];
   int          src_gap_percent;
   int          src_slow_period;    // slot 1 may present once in this many cycles
+  bit          src_room_blind [0:1];   // present whatever the room of the slot
+  int          src_hold_beat [0:1] = '{-1, -1};
+  int          src_hold_cycles;
+  longint      src_hold_until [0:1];
+  longint      room_breaks;        // beats presented while the room of their slot was low
+  longint      src_refused;        // cycles in which a presented beat was not taken
   longint      beats_taken;
   longint      first_beat_cycle;
   bit          first_beat_seen;
@@ -300,17 +314,32 @@ module skopelos_ed_tb;
     bit first;
     if (!src_enable) begin
       src_presenting = 0;
-    end else if (!src_presenting) begin
+    end else if (src_presenting) begin
+      src_refused++;
+    end else begin
       bit gap;
       gap = src_gap_percent > 0 && $urandom_range(99) < src_gap_percent;
       for (int t = 0; t < 2; t++)
-        pick[t] = src_next[t] < slot_beats[t] && (s_axis_room[t] === 1'b1 || src_force_first) && !gap;
+        pick[t] = src_next[t] < slot_beats[t] && (s_axis_room[t] === 1'b1 || src_force_first || src_room_blind[t])
+                  && !gap;
       if (src_slow_period > 1 && (cycle % src_slow_period) != 0)
         pick[1] = 0;
+
+      // A slot waits src_hold_cycles before its beat src_hold_beat
+      for (int t = 0; t < 2; t++)
+        if (src_next[t] == src_hold_beat[t]) begin
+          if (src_hold_until[t] == 0)
+            src_hold_until[t] = cycle + src_hold_cycles;
+          if (cycle < src_hold_until[t])
+            pick[t] = 0;
+        end
+
       first = !src_last_slot;
       if (pick[first] || pick[!first]) begin
         src_slot = pick[first] ? first : !first;
         src_presenting = 1;
+        if (s_axis_room[src_slot] !== 1'b1)
+          room_breaks++;
       end
     end
 
@@ -409,11 +438,22 @@ module skopelos_ed_tb;
         fail($sformatf("case %s slot %0d: word %0d is one more than the %0d expected, got %s",
                        case_name, slot, out_index[slot], word_count[slot], word_text(dec_last, dec_data)));
       want = expected_word(slot, out_index[slot]);
-      if ({dec_last, dec_data} !== want[64:0])
+
+      // A placeholder stands for every word of a tile that the stream leaves
+      // undefined. Any value passes, and the tile's last word ends it.
+      if (want[WORD_FREE] === 1'b1) begin
+        if ($isunknown({dec_last, dec_data}))
+          fail($sformatf("case %s slot %0d word %0d: unknown bits in a word of an undefined tile, got %s", case_name,
+                         slot, out_index[slot], word_text(dec_last, dec_data)));
+        free_words[slot]++;
+      end else if ({dec_last, dec_data} !== want[64:0]) begin
         fail($sformatf("case %s slot %0d word %0d: expected %s, got %s", case_name, slot, out_index[slot],
                        word_text(want[64], want[63:0]), word_text(dec_last, dec_data)));
-      word_cycle[slot][out_index[slot]] = cycle;
-      out_index[slot]++;
+      end
+      if (want[WORD_FREE] !== 1'b1 || dec_last === 1'b1) begin
+        word_cycle[slot][out_index[slot]] = cycle;
+        out_index[slot]++;
+      end
       last_word_cycle = cycle;
     end
   end
@@ -426,6 +466,12 @@ module skopelos_ed_tb;
     out_index[1] = 0;
     beats_taken = 0;
     first_beat_seen = 0;
+    free_words[0] = 0;
+    free_words[1] = 0;
+    room_breaks = 0;
+    src_refused = 0;
+    src_hold_until[0] = 0;
+    src_hold_until[1] = 0;
     src_presenting = 0;
     src_force_first = force_first;
     src_last_slot = 1;
@@ -917,6 +963,369 @@ module skopelos_ed_tb;
   task automatic run_flow();
     run_decode("mix", 45, 30, 7);
     run_decode("shapes", 45, 30, 7);
+  endtask
+
+  // STREAM EDITS
+  // A case is loaded, then one slot's beats and words are rebuilt tile by
+  // tile. The rebuilt beats go behind the loaded ones in stream[].
+  localparam int MAX_TILES = 256;
+  localparam logic [127:0] STRAY_DATA = {16{8'hFF}};
+
+  bit           edit_slot;
+  int           tile_count;
+  int           tile_head [0:MAX_TILES-1];        // descriptor, in slot order
+  int           tile_image [0:MAX_TILES-1];       // image beats
+  int           tile_tail [0:MAX_TILES-1];        // beat with tlast
+  int           tile_word_first [0:MAX_TILES-1];
+  int           tile_word_end [0:MAX_TILES-1];
+  int           tile_base;                        // first beat of the last tile edited
+  logic [151:0] edit_beats [$];
+  logic [67:0]  edit_words [$];
+
+  function automatic logic [151:0] loaded_beat(int index);
+    return stream[slot_beat[edit_slot][index]];
+  endfunction
+
+  function automatic logic [151:0] data_beat(logic [127:0] data, logic [15:0] keep, bit last);
+    return {5'b0, edit_slot, 1'b0, last, keep, data};
+  endfunction
+
+  task automatic edit_begin(bit slot);
+    int index;
+    int first;
+    logic [67:0] word;
+    logic [151:0] beat;
+    edit_slot = slot;
+    edit_beats.delete();
+    edit_words.delete();
+
+    // Tiles by beats
+    tile_count = 0;
+    index = 0;
+    while (index < slot_beats[slot]) begin
+      beat = loaded_beat(index);
+      if (beat[BEAT_USER] !== 1'b1 || tile_count == MAX_TILES)
+        fail($sformatf("case %s slot %0d: beat %0d should start a tile", case_name, slot, index));
+      tile_head[tile_count] = index;
+      index++;
+      beat = loaded_beat(index);
+      while (index < slot_beats[slot] && beat[BEAT_USER] === 1'b1) begin
+        index++;
+        beat = loaded_beat(index);
+      end
+      tile_image[tile_count] = index - tile_head[tile_count] - 1;
+      while (index < slot_beats[slot] && beat[BEAT_LAST] !== 1'b1) begin
+        index++;
+        beat = loaded_beat(index);
+      end
+      if (index == slot_beats[slot])
+        fail($sformatf("case %s slot %0d: tile %0d has no tlast", case_name, slot, tile_count));
+      tile_tail[tile_count] = index;
+      index++;
+      tile_count++;
+    end
+
+    // Tiles by words
+    first = 0;
+    index = 0;
+    for (int i = 0; i < word_count[slot]; i++) begin
+      word = expected_word(slot, i);
+      if (word[WORD_LAST]) begin
+        tile_word_first[index] = first;
+        tile_word_end[index] = i + 1;
+        first = i + 1;
+        index++;
+      end
+    end
+    if (index != tile_count)
+      fail($sformatf("case %s slot %0d: %0d tiles of beats, %0d of words", case_name, slot, tile_count, index));
+  endtask
+
+  task automatic edit_words_of(int tile);
+    for (int i = tile_word_first[tile]; i < tile_word_end[tile]; i++)
+      edit_words.push_back(expected_word(edit_slot, i));
+  endtask
+
+  task automatic edit_tile(int tile);
+    tile_base = edit_beats.size();
+    for (int k = tile_head[tile]; k <= tile_tail[tile]; k++)
+      edit_beats.push_back(loaded_beat(k));
+    edit_words_of(tile);
+  endtask
+
+  // The tile's beats, its words left undefined
+  task automatic edit_tile_undefined(int tile);
+    tile_base = edit_beats.size();
+    for (int k = tile_head[tile]; k <= tile_tail[tile]; k++)
+      edit_beats.push_back(loaded_beat(k));
+    edit_words.push_back(68'(1) << WORD_FREE);
+  endtask
+
+  task automatic edit_short_image(int tile, int image_beats);
+    if (tile_image[tile] != IMAGE_BEATS)
+      fail($sformatf("case %s slot %0d: tile %0d loads no image", case_name, edit_slot, tile));
+    tile_base = edit_beats.size();
+    edit_beats.push_back(loaded_beat(tile_head[tile]));
+    for (int k = 1; k <= image_beats; k++)
+      edit_beats.push_back(loaded_beat(tile_head[tile] + k));
+    for (int k = tile_head[tile] + IMAGE_BEATS + 1; k <= tile_tail[tile]; k++)
+      edit_beats.push_back(loaded_beat(k));
+    edit_words.push_back(68'(1) << WORD_FREE);
+  endtask
+
+  task automatic edit_set_last(int position, bit last);
+    logic [151:0] beat;
+    beat = edit_beats[position];
+    beat[BEAT_LAST] = last;
+    edit_beats[position] = beat;
+  endtask
+
+  task automatic edit_set_keep(int position, logic [15:0] keep);
+    logic [151:0] beat;
+    beat = edit_beats[position];
+    beat[143:128] = keep;
+    edit_beats[position] = beat;
+  endtask
+
+  task automatic edit_set_byte(int position, int index, logic [7:0] value);
+    logic [151:0] beat;
+    beat = edit_beats[position];
+    beat[8 * index +: 8] = value;
+    edit_beats[position] = beat;
+  endtask
+
+  task automatic edit_end(string violation);
+    int top;
+    top = 0;
+    for (int t = 0; t < 2; t++)
+      for (int k = 0; k < slot_beats[t]; k++)
+        if (slot_beat[t][k] >= top)
+          top = slot_beat[t][k] + 1;
+    if (top + edit_beats.size() > MAX_BEATS || edit_words.size() > MAX_WORDS)
+      fail($sformatf("case %s: %0d beats and %0d words after the edit, over the limits", case_name,
+                     edit_beats.size(), edit_words.size()));
+    foreach (edit_beats[k]) begin
+      stream[top + k] = edit_beats[k];
+      slot_beat[edit_slot][k] = top + k;
+    end
+    slot_beats[edit_slot] = edit_beats.size();
+    case_beats = slot_beats[0] + slot_beats[1];
+    foreach (edit_words[i])
+      if (edit_slot)
+        expect1[i] = edit_words[i];
+      else
+        expect0[i] = edit_words[i];
+    word_count[edit_slot] = edit_words.size();
+    case_name = {case_name, ", ", violation};
+    $display("[%s] %s: slot %0d now %0d beats and %0d expected words or placeholders", test_name, case_name,
+             edit_slot, slot_beats[edit_slot], word_count[edit_slot]);
+  endtask
+
+  // Ends when every word is out and every beat taken. A stretch without a
+  // beat taken or a word out is a hang.
+  task automatic wait_stream_done(int stall_limit, int limit);
+    longint start;
+    longint progress;
+    longint last_progress;
+    longint progress_cycle;
+    start = cycle;
+    last_progress = -1;
+    progress_cycle = cycle;
+    while (!decoded_all() || beats_taken != case_beats) begin
+      @(posedge clk);
+      progress = beats_taken + out_index[0] + out_index[1] + free_words[0] + free_words[1];
+      if (progress != last_progress) begin
+        last_progress = progress;
+        progress_cycle = cycle;
+      end
+      if (cycle - progress_cycle > stall_limit || cycle - start > limit)
+        fail($sformatf("case %s: %s after %0d cycles, slot 0 %0d of %0d words, slot 1 %0d of %0d, %0d undefined words, beats taken %0d of %0d, s_axis_tready=%b s_axis_room=%b",
+                       case_name, cycle - progress_cycle > stall_limit ? "hang, no beat taken and no word out" :
+                       "not done", cycle - progress_cycle > stall_limit ? stall_limit : limit,
+                       out_index[0], word_count[0], out_index[1], word_count[1], free_words[0] + free_words[1],
+                       beats_taken, case_beats, s_axis_tready, s_axis_room));
+    end
+  endtask
+
+  task automatic run_edited(int ready_percent);
+    sink_ready_percent = ready_percent;
+    src_gap_percent = 0;
+    src_slow_period = 0;
+    stream_start(0);
+    wait_stream_done(5000, 150000);
+    expect_idle(64);
+    src_hold_beat[0] = -1;
+    src_hold_beat[1] = -1;
+    $display("[%s] %s: decoded, %0d and %0d undefined words", test_name, case_name, free_words[0],
+             free_words[1]);
+  endtask
+
+  // Stray data beats are all ones, so a tile that read them past its last
+  // byte would differ from the zero bits it must read.
+  task automatic run_bad_order();
+    load_case("small");
+    edit_begin(1);
+    repeat (2)
+      edit_beats.push_back(data_beat(STRAY_DATA, 16'hFFFF, 0));
+    for (int i = 0; i < tile_count; i++)
+      edit_tile(i);
+    edit_end("slot 1: data beats before its first descriptor");
+    run_edited(80);
+
+    for (int slot = 0; slot < 2; slot++) begin
+      load_case("small");
+      edit_begin(slot);
+      for (int i = 0; i < tile_count; i++) begin
+        edit_tile(i);
+        repeat (i + 1)
+          edit_beats.push_back(data_beat(STRAY_DATA, 16'hFFFF, 0));
+        if (i == 1)
+          edit_beats.push_back(data_beat(STRAY_DATA, 16'h0007, 1));
+      end
+      edit_end($sformatf("slot %0d: data beats where a descriptor is due", slot));
+      run_edited(80);
+    end
+  endtask
+
+  task automatic run_bad_last();
+    for (int slot = 0; slot < 2; slot++) begin
+      load_case("small");
+      edit_begin(slot);
+      for (int i = 0; i < tile_count; i++) begin
+        edit_tile(i);
+        edit_set_last(tile_base, 1);
+        for (int k = 0; k < tile_image[i]; k++)
+          if (i % 3 == 2 || k == 0 || k == 255 || k == 256 || k == IMAGE_BEATS - 1)
+            edit_set_last(tile_base + 1 + k, 1);
+      end
+      edit_end($sformatf("slot %0d: tlast on descriptor and image beats", slot));
+      run_edited(80);
+    end
+  endtask
+
+  task automatic run_no_last();
+    load_case("small");
+    edit_begin(0);
+    for (int i = 0; i < tile_count; i++) begin
+      edit_tile(i);
+      if (i < tile_count - 1)
+        edit_set_last(edit_beats.size() - 1, 0);
+    end
+    edit_end("slot 0: no tlast on the last data beat of every tile but the last");
+    run_edited(80);
+
+    // The next descriptor comes late, as from a slow source
+    load_case("small");
+    edit_begin(1);
+    for (int i = 0; i < tile_count; i++) begin
+      edit_tile(i);
+      if (i == 2)
+        src_hold_beat[1] = tile_base;
+      if (i == 1 || i == 3)
+        edit_set_last(edit_beats.size() - 1, 0);
+    end
+    src_hold_cycles = 3000;
+    edit_end("slot 1: no tlast on tiles 1 and 3, the descriptor after tile 1 held for 3000 cycles");
+    run_edited(80);
+  endtask
+
+  // The tile after a short image loads its own, so only the short one is
+  // undefined.
+  task automatic run_short_image();
+    int counts [4] = '{100, 301, 0, 383};
+    for (int pass = 0; pass < 4; pass++) begin
+      bit slot;
+      int bad;
+      slot = pass % 2;
+      bad = pass < 2 ? 1 : 2;
+      load_case("small");
+      edit_begin(slot);
+      for (int i = 0; i <= bad; i++)
+        if (i == bad)
+          edit_short_image(i, counts[pass]);
+        else
+          edit_tile(i);
+      if (bad == 1)
+        for (int i = 2; i < tile_count; i++)
+          edit_tile(i);
+      else
+        edit_tile(0);
+      edit_end($sformatf("slot %0d: tile %0d with %0d of %0d image beats", slot, bad, counts[pass], IMAGE_BEATS));
+      run_edited(80);
+    end
+  endtask
+
+  task automatic run_bad_keep();
+    logic [15:0] gaps [4] = '{16'h8001, 16'hF0F1, 16'hAAAA, 16'h8000};
+    logic [15:0] sides [5] = '{16'h0000, 16'h0001, 16'h7FFF, 16'h5555, 16'hFFFE};
+    int bytes;
+    int data_end;
+    logic [151:0] beat;
+
+    // Gaps that hold the tile's own bytes, empty keeps where byte 0 is the
+    // tile's last or a zero past it, keeps on descriptor and image beats
+    load_case("small");
+    edit_begin(0);
+    for (int i = 0; i < tile_count; i++) begin
+      edit_tile(i);
+      edit_set_keep(tile_base, sides[i]);
+      for (int k = 0; k < tile_image[i]; k++)
+        edit_set_keep(tile_base + 1 + k, i == 2 ? 16'h0000 : sides[k % 5]);
+      data_end = edit_beats.size();
+      for (int k = tile_base + 1 + tile_image[i]; k < data_end; k++) begin
+        beat = edit_beats[k];
+        bytes = $countones(beat[143:128]);
+        if (k < data_end - 1)
+          edit_set_keep(k, gaps[k % 4]);
+        else if (bytes == 1) begin
+          edit_set_keep(k, 16'h0000);
+          for (int b = 1; b < 16; b++)
+            edit_set_byte(k, b, 8'hFF);
+        end else if (bytes < 16)
+          edit_set_keep(k, 16'h0001 | 16'(1) << (bytes - 1));
+        else begin
+          edit_set_last(k, 0);
+          edit_beats.push_back(data_beat({{15{8'hFF}}, 8'h00}, 16'h0000, 1));
+        end
+      end
+    end
+    edit_end("slot 0: tkeep with gaps or empty on data beats, not all ones on descriptor and image beats");
+    run_edited(80);
+
+    // Gaps and an empty keep that change the coded bytes
+    load_case("small");
+    edit_begin(1);
+    edit_tile_undefined(0);
+    edit_beats.insert(tile_base + 1 + tile_image[0] + 1, data_beat({{15{8'hFF}}, 8'h5A}, 16'h0000, 0));
+    edit_tile_undefined(1);
+    edit_set_keep(tile_base + 1 + tile_image[1], 16'h8001);
+    for (int b = 1; b < 15; b++)
+      edit_set_byte(tile_base + 1 + tile_image[1], b, 8'hFF);
+    for (int i = 2; i < tile_count; i++)
+      edit_tile(i);
+    edit_end("slot 1: an empty keep inside tile 0, junk in the gaps of a keep in tile 1");
+    run_edited(80);
+  endtask
+
+  // s_axis_tready must fall for both slots once the blind slot's FIFO is
+  // full, so the room check of the other runs is off.
+  task automatic run_bad_room();
+    string names [2] = '{"small", "mix"};
+    ready_watch = 0;
+    for (int slot = 0; slot < 2; slot++) begin
+      load_case(names[slot]);
+      case_name = $sformatf("%s, slot %0d presented whatever its room", names[slot], slot);
+      src_room_blind[slot] = 1;
+      run_edited(50 + 10 * slot);
+      src_room_blind[slot] = 0;
+      $display("[%s] %s: %0d beats presented against the room, %0d cycles with a beat refused", test_name,
+               case_name, room_breaks, src_refused);
+      if (room_breaks == 0 || src_refused == 0)
+        fail($sformatf("case %s: the source never broke the room rule or was never refused (%0d, %0d)", case_name,
+                       room_breaks, src_refused));
+    end
+    wait_tready(1, 64, "after the room runs");
+    ready_watch = 1;
   endtask
 
   task automatic run_reset_core();
@@ -1541,6 +1950,12 @@ module skopelos_ed_tb;
                       run_decode("wrap", 100, 0, 0);
                     end
       "flow":       run_flow();
+      "bad_order":  run_bad_order();
+      "bad_last":   run_bad_last();
+      "no_last":    run_no_last();
+      "short_image": run_short_image();
+      "bad_keep":   run_bad_keep();
+      "bad_room":   run_bad_room();
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();

@@ -271,6 +271,6 @@ Running
 ``make -f tb/tb.mk sim`` builds the bench with Verilator in ``build/tb`` and
 runs every run, and ``make -f tb/tb.mk sim-NAME`` runs one. Each run's log is
 ``build/tb/NAME.log``. The plus arguments of each run are listed in
-``tb/tb.mk``. The twelve runs take about 10 s together on the RTL, 5 s of it case shapes
-in ``mix`` and ``flow``. The same
-file list also runs in the four-state simulator.
+``tb/tb.mk``. The eighteen runs take about 22 s together on the RTL, 8 s of
+it in ``mix`` and ``flow`` and 5 s in the six runs with broken streams. The
+same file list also runs in the four-state simulator.

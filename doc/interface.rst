@@ -260,7 +260,7 @@ Only the words of the faulty tile are undefined where the table says so.
    * - Violation
      - Outcome
    * - a data beat where a descriptor is due (after the beat with
-       ``s_axis_tlast``)
+       ``s_axis_tlast``, or before a slot's first descriptor)
      - the beat is taken and dropped, and so is every further data beat up
        to the next descriptor. The tile before it decodes as if the beat had
        not been sent, reading zero bits past its last byte.
@@ -280,8 +280,7 @@ Only the words of the faulty tile are undefined where the table says so.
      - the beat counts as if every byte from 0 up to its highest kept byte
        were kept, and the bytes in the gaps are decoded as they are on
        ``s_axis_tdata``. A beat with no kept byte counts as byte 0 alone.
-       ``s_axis_tkeep`` of descriptor and image beats is ignored. The
-       tile's words are undefined when the gaps hold coded data.
+       ``s_axis_tkeep`` of descriptor and image beats is ignored.
    * - a beat presented while ``s_axis_room`` of its slot is low
      - the beat is taken when ``s_axis_tready`` is high, as usual. Once the
        slot's FIFO is full, ``s_axis_tready`` stays low for both slots until

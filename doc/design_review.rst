@@ -8,7 +8,9 @@ come from that review (ordinary operation, limits and mode changes,
 budgets). Rows S come from a second reading of the corrected plan against
 AV1 and IEEE 1149.1. Rows R come from a review of the revised decode
 pipeline (the stage-2 read aimed a turn ahead, candidates normalized in
-cycle A, the new queue, level-map and FIFO sizes), held the same way.
+cycle A, the new queue, level-map and FIFO sizes), held the same way. Row T
+comes from bench runs, added after the RTL freeze, on streams that break the
+interface's rules.
 
 The last column names the testbench run (``test=NAME``) or flow step that
 shows the fix holds.
@@ -260,6 +262,17 @@ shows the fix holds.
      - low
      - Superseded by the outline set from the synthesized area.
      - floorplan stage
+   * - T1
+     - A data beat where a descriptor is due, a tile whose last data beat
+       lacks ``tlast``, or a LOAD tile with fewer than 384 image beats
+       stopped the slot for good. The beat at the FIFO head was of a kind
+       that the slot's state never takes, so only ``rst_n`` freed it.
+     - high
+     - Data beats where a descriptor is due are dropped, a data beat ends
+       a short image, and a descriptor or image beat where data is due ends
+       the data as ``tlast`` would. Each slot regains its order at the next
+       descriptor, and the other slot is untouched.
+     - ``test=bad_order``, ``test=no_last``, ``test=short_image``
 
 The first review also checked and found sound: the threshold formula, 504
 records in 512, level clipping at 15, the read and write slots of each

@@ -83,6 +83,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
+      "+test=status_apb",
+      "+test=status_tap",
       "+test=bist_apb",
       "+test=bist_tap +stuck_inst=u_line1_1 +stuck_addr=17 +stuck_bit=5 +stuck_value=1",
       "+test=bist_both +stuck_inst=u_mode_0 +stuck_addr=63 +stuck_bit=199 +stuck_value=0"

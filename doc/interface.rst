@@ -399,9 +399,8 @@ fields are written, the start is ignored and the transfer ends with
      - reserved
      - 0
 
-BIST_STATUS and BIST_CYCLES show the core's status as last transferred into
-the ``pclk`` domain. Transfers repeat continuously, so a change in the core is
-seen within about 20 ``pclk`` cycles.
+BIST_STATUS and BIST_CYCLES show a copy of the core's status, which is
+refreshed as described under Status transfers.
 
 Memory BIST
 -----------
@@ -525,6 +524,91 @@ not implemented and select BYPASS.
 ``tdo`` has no reset. It is unknown from power-up until the first falling
 edge of ``tck``, and 0 outside Shift-IR and Shift-DR.
 
+Status transfers
+----------------
+
+The core hands its status word and cycle count to APB and to the TAP in two
+independent four-phase handshakes, one into ``pclk`` and one into ``tck``.
+Each interface keeps its own copy of both words, which BIST_STATUS and
+BIST_CYCLES read over APB and Capture-DR of BIST_STATUS loads in the TAP. A
+new request is raised as soon as the previous handshake has closed, so the
+transfers follow each other without a pause while the interface clock runs.
+
+One transfer passes these flops, where the interface clock is ``pclk`` or
+``tck``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Flops
+     - Edges
+   * - request raised
+     - request flop in the interface
+     - 1 interface edge
+   * - request seen in the core
+     - two-flop synchronizer
+     - 2 ``clk`` edges
+   * - words sampled, acknowledge raised
+     - data register and acknowledge flop in the core
+     - 1 ``clk`` edge
+   * - acknowledge seen in the interface
+     - two-flop synchronizer
+     - 2 interface edges
+   * - copy loaded, request dropped
+     - copy and request flop
+     - 1 interface edge
+
+The core thus samples both words at the third rising ``clk`` edge after the
+request rises, with the values they held just before that edge, and the copy
+takes them at the third rising interface edge after the sample. The return
+to zero passes the same flops. The acknowledge falls at the third ``clk``
+edge after the request falls, and the next request rises at the third
+interface edge after that.
+
+In the worst case a change comes at the ``clk`` edge of a sample, which
+still takes the old value. The transfer in flight then ends within 3
+interface edges, the acknowledge falls within 3 ``clk`` edges, the next
+request rises within 3 interface edges, the core samples the new value
+within 3 ``clk`` edges, and the copy takes it within 3 interface edges. An
+interface reads its copy at these edges:
+
+* APB at the first rising ``pclk`` edge of the access phase, which loads
+  ``prdata``
+* the TAP at the rising ``tck`` edge that leaves Capture-DR
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - APB
+     - TAP
+   * - old value still read
+     - up to 9 ``pclk`` cycles plus 6 ``clk`` cycles after the change (52.5 ns)
+     - up to the ninth rising ``tck`` edge after the change
+   * - new value read
+     - from the fourth rising ``pclk`` edge after the change at the earliest
+     - from the fourth rising ``tck`` edge after the change at the earliest
+   * - age of the word read
+     - sampled in the core at most 9 ``pclk`` cycles plus 6 ``clk`` cycles
+       before the read
+     - sampled in the core after the ninth rising ``tck`` edge before the
+       capture
+
+The TAP counts edges because ``tck`` may stop. Every ``tck`` cycle (20 ns or
+more) is longer than the three ``clk`` cycles of a core step, so each core
+step ends between two ``tck`` edges and adds none. For any ratio of the
+clocks the TAP bound is 9 ``tck`` cycles plus 6 ``clk`` cycles, as for APB.
+The counts take each synchronizer as two ideal flops. A first flop that
+resolves late adds at most its setup window to a crossing.
+
+At the end of a run the status word and the cycle count change at one
+``clk`` edge, where RUNNING clears, DONE sets and BIST_CYCLES takes the run's
+length, and ``s_axis_tready`` rises one cycle later. BIST_STATUS and
+BIST_CYCLES are read in two APB transfers, so the two reads can come from
+different status transfers. The TAP's 64-bit register always holds the two
+words of one transfer.
+
 Resets
 ------
 
@@ -558,6 +642,61 @@ are released through a two-stage synchronizer in their own domain.
 
 Handshake data registers have no reset, so a word that is in flight when one
 side resets arrives as it was sent, or not at all.
+
+Status after an interface reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request flop and the acknowledge synchronizer of a status transfer reset
+with their interface. The core's acknowledge flop and data register do not.
+
+After ``presetn`` the status reads behave as follows:
+
+* BIST_STATUS and BIST_CYCLES clear at the first ``pclk`` edge of the reset.
+  No transfer can read them while ``pready`` is low.
+* The register file leaves reset at the third rising ``pclk`` edge after the
+  release (two synchronizer edges, then the first edge out of reset), where
+  it raises its first request. The core samples at the third ``clk`` edge
+  after that, and the copy takes the words at the third ``pclk`` edge after
+  the sample.
+* A read whose ``prdata`` is loaded at one of the first six rising ``pclk``
+  edges after the release returns 0 from both registers. A read loaded more
+  than 6 ``pclk`` cycles plus 3 ``clk`` cycles after the release returns a
+  word that the core sampled after the release. Every value other than 0
+  comes from a sample after the release, and the bounds of Status transfers
+  hold from the first such word.
+
+No word from before the reset is taken, because the request stays low from
+the first ``pclk`` edge of the reset to the third edge after the release,
+at least two ``pclk`` cycles. The core drops its acknowledge three ``clk``
+edges after the request falls, so the acknowledge is already low when the
+register file samples it again, and its first request gets a new sample.
+This holds only while two ``pclk`` cycles last longer than three ``clk``
+cycles (10 ns against 3.75 ns at the nominal clocks). With a ``pclk`` period
+below 1.5 ``clk`` periods, the register file could take the acknowledge of a
+transfer from before the reset, and its word, as the answer to its first
+request.
+
+The TAP's copy has no reset. While ``trst_n`` is low the core holds its TAP
+request synchronizer clear. In Test-Logic-Reset the TAP holds its request
+low and its acknowledge synchronizer clear at every ``tck`` edge, so no
+transfer runs and the copy keeps the last word transferred before the reset
+(unknown from power-up until the first transfer). This applies to every
+entry into Test-Logic-Reset, by ``trst_n`` or by ``tms``:
+
+* The first request rises at the first rising ``tck`` edge after the one that
+  leaves Test-Logic-Reset. The core samples at the third ``clk`` edge after
+  it, and the copy takes the words at the fourth ``tck`` edge after leaving
+  Test-Logic-Reset.
+* Test-Logic-Reset selects IDCODE. An instruction scan that selects
+  BIST_STATUS takes effect at the tenth edge after leaving the state, so the
+  earliest Capture-DR of BIST_STATUS is the twelfth edge.
+* Every capture after ``trst_n`` therefore returns a word that the core
+  sampled after the controller left Test-Logic-Reset, and so after the
+  release, and the bounds of Status transfers hold from the first capture.
+
+Note that the word from before the reset stays in the TAP's copy until the
+first transfer. It cannot be captured only because the instruction scan
+takes longer than that transfer, not because the copy clears.
 
 Requests that meet
 ------------------

@@ -221,6 +221,33 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        the default pause is started through the TAP and survives a
        ``trst_n`` pulse, and both interfaces report it.
      - L2, L5, S3
+   * - ``status_apb``
+     - BIST runs started through APB with short pauses. Six times
+       ``presetn`` is asserted while a run is in progress and released
+       after it has ended, and six times it is asserted and released within
+       the run. After each release BIST_STATUS and BIST_CYCLES are read in
+       turn back to back, the first read starting in the first cycle after
+       release or one or two cycles later, so that together the reads load
+       ``prdata`` at every ``pclk`` edge. Reads at the first six edges must
+       return 0, a word must follow within 6 ``pclk`` plus 3 ``clk`` cycles,
+       and no read may return a word from before the release. The run's
+       old words may be read up to 9 ``pclk`` plus 6 ``clk`` cycles after
+       its end and its new words from the fourth ``pclk`` edge after it. The
+       end is timed one cycle before ``s_axis_tready`` rises.
+     -
+   * - ``status_tap``
+     - The same through the TAP, with runs started through BIST_CFG.
+       ``trst_n`` is held across the end of a run twice, once with ``tck``
+       stopped and once with ``tck`` running in Test-Logic-Reset, and
+       pulsed within a run 42 times, with ``tck`` restarting 0 to 820 ns
+       after release, so that the six-edge transfers and the seven-edge
+       captures meet the run's end at every pair of their phases. After each release BIST_STATUS is selected at once
+       and captured from the twelfth edge after Test-Logic-Reset, in full
+       first and last and as its three run bits every seventh edge between.
+       No capture may return a word from before the release, the old word
+       may be captured up to the ninth ``tck`` edge after the end, and the
+       new one from the fourth.
+     -
    * - ``bist_apb``
      - Register reset values, unlisted addresses, writes to read-only
        registers, byte strobes and address bits 1:0. Case
@@ -271,6 +298,7 @@ Running
 ``make -f tb/tb.mk sim`` builds the bench with Verilator in ``build/tb`` and
 runs every run, and ``make -f tb/tb.mk sim-NAME`` runs one. Each run's log is
 ``build/tb/NAME.log``. The plus arguments of each run are listed in
-``tb/tb.mk``. The eighteen runs take about 22 s together on the RTL, 8 s of
-it in ``mix`` and ``flow`` and 5 s in the six runs with broken streams. The
-same file list also runs in the four-state simulator.
+``tb/tb.mk``. The twenty runs take about 33 s together on the RTL, 8 s of
+it in ``mix`` and ``flow``, 9 s in ``status_tap`` and 5 s in the six runs
+with broken streams. The same file list also runs in the four-state
+simulator.

@@ -1634,6 +1634,411 @@ module skopelos_ed_tb;
     $display("[%s] BIST run from the TAP: %s, %0d cycles", test_name, status_text(status), cycles);
   endtask
 
+  // STATUS AFTER AN INTERFACE RESET
+  localparam real PCLK_PERIOD = 2.0 * PCLK_HALF;
+  localparam int STATUS_OLD_PCLK = 9;      // the old word may be read this long after a change
+  localparam int STATUS_OLD_CLK = 6;
+  localparam int STATUS_OLD_TCK = 9;       // last tck edge after a change that may capture the old word
+  localparam int STATUS_NEW_EDGE = 4;      // first interface edge after a change that may show it
+  localparam int APB_RESET_EDGES = 6;      // pclk edges after presetn that read the reset value
+  localparam int APB_FIRST_PCLK = 6;       // the first word is in by this long after presetn
+  localparam int APB_FIRST_CLK = 3;
+  localparam int TAP_SHORT_LENGTH = 3;     // DONE, RUNNING and FAIL, a capture every seventh edge
+
+  typedef struct {
+    real         at;                       // the edge that loads prdata or leaves Capture-DR
+    bit          cycles_register;
+    int          length;
+    logic [63:0] value;
+  } status_sample_t;
+
+  status_sample_t status_samples [$];
+  bit  tck_log;
+  real tck_rises [$];
+
+  always @(posedge tck)
+    if (tck_log)
+      tck_rises.push_back($realtime);
+
+  function automatic real clk_edge_time(longint edge_number);
+    return (real'(edge_number) - 0.5) * clk_period;
+  endfunction
+
+  // Rising edges in (from, to]. The 1 ps absorbs rounding of the times.
+  function automatic int pclk_rises_between(real from, real to);
+    if (to <= from)
+      return 0;
+    return int'($floor((to - EDGE_OFFSET + 0.001) / PCLK_PERIOD) - $floor((from - EDGE_OFFSET + 0.001) / PCLK_PERIOD));
+  endfunction
+
+  function automatic int tck_rises_between(real from, real to);
+    int count;
+    count = 0;
+    foreach (tck_rises[i])
+      if (tck_rises[i] > from + 0.001 && tck_rises[i] < to + 0.001)
+        count++;
+    return count;
+  endfunction
+
+  // The status word changes one clk edge before s_axis_tready rises, and the
+  // bench sees the rise one edge later again.
+  function automatic real run_end_time();
+    return clk_edge_time(bist_rise_cycle - 2);
+  endfunction
+
+  // Starts at a falling pclk edge and returns at the one after pready, so
+  // that calls follow back to back.
+  task automatic apb_read_sampled(logic [11:0] addr, output logic [31:0] rdata, output real sampled);
+    psel = 1;
+    penable = 0;
+    pwrite = 0;
+    paddr = addr;
+    pwdata = '0;
+    pstrb = '0;
+    @(negedge pclk);
+    penable = 1;
+    @(posedge pclk);
+    sampled = $realtime;
+    if (pready !== 1'b0)
+      fail($sformatf("APB read of 0x%03h: expected the wait state, got pready=%b", addr, pready));
+    @(posedge pclk);
+    if (pready !== 1'b1 || pslverr !== 1'b0 || $isunknown(prdata))
+      fail($sformatf("APB read of 0x%03h: expected pready=1 pslverr=0, got %b %b with prdata=%h", addr, pready,
+                     pslverr, prdata));
+    rdata = prdata;
+    @(negedge pclk);
+    psel = 0;
+    penable = 0;
+  endtask
+
+  // BIST_STATUS and BIST_CYCLES in turn until reads_after_end reads past the
+  // run's end
+  task automatic apb_status_train(bit cycles_first, int reads_after_end);
+    status_sample_t sample;
+    logic [31:0] rdata;
+    int left;
+    left = -1;
+    sample.cycles_register = cycles_first;
+    sample.length = 32;
+    while (left != 0) begin
+      apb_read_sampled(sample.cycles_register ? ADDR_BIST_CYCLES : ADDR_BIST_STATUS, rdata, sample.at);
+      sample.value = {32'h0, rdata};
+      status_samples.push_back(sample);
+      sample.cycles_register = !sample.cycles_register;
+      if (left > 0)
+        left--;
+      else if (tready_rise_cycle > bist_fall_cycle)
+        left = reads_after_end;
+    end
+  endtask
+
+  task automatic judge_apb_samples(string what, real released, real changed, logic [31:0] old_status,
+                                   logic [31:0] new_status, logic [31:0] old_cycles, logic [31:0] new_cycles);
+    real old_limit;
+    real first_limit;
+    int last_reset;
+    int first_new;
+    real last_old;
+    old_limit = STATUS_OLD_PCLK * PCLK_PERIOD + STATUS_OLD_CLK * clk_period;
+    first_limit = released + APB_FIRST_PCLK * PCLK_PERIOD + APB_FIRST_CLK * clk_period;
+    last_reset = 0;
+    first_new = 0;
+    last_old = -1.0;
+    foreach (status_samples[i]) begin
+      status_sample_t sample;
+      string name;
+      logic [31:0] got;
+      int since_release;
+      int since_change;
+      sample = status_samples[i];
+      name = sample.cycles_register ? "BIST_CYCLES" : "BIST_STATUS";
+      got = sample.value[31:0];
+      since_release = pclk_rises_between(released, sample.at);
+      since_change = pclk_rises_between(changed, sample.at);
+      if (since_release <= APB_RESET_EDGES) begin
+        if (got !== 32'h0)
+          fail($sformatf("%s: %s read at pclk edge %0d after presetn rose: expected the reset value 0, got 0x%08h, which can only have been sampled before the release",
+                         what, name, since_release, got));
+        last_reset = since_release;
+      end else if (got === 32'h0) begin
+        if (sample.at > first_limit)
+          fail($sformatf("%s: %s read %0.3f ns after presetn rose: still the reset value, expected a word by %0.3f ns",
+                         what, name, sample.at - released, first_limit - released));
+        last_reset = since_release;
+      end else if (got === (sample.cycles_register ? old_cycles : old_status)) begin
+        if (changed < released)
+          fail($sformatf("%s: %s read at pclk edge %0d after presetn rose gave 0x%08h, the word from before the run ended at %0.3f ns, so it was sampled before the release at %0.3f ns",
+                         what, name, since_release, got, changed, released));
+        if (sample.at - changed > old_limit)
+          fail($sformatf("%s: %s read %0.3f ns after the run ended gave the old word 0x%08h, older than the %0.3f ns bound",
+                         what, name, sample.at - changed, got, old_limit));
+        if (sample.at > changed && sample.at - changed > last_old)
+          last_old = sample.at - changed;
+      end else if (got === (sample.cycles_register ? new_cycles : new_status)) begin
+        if (since_change < STATUS_NEW_EDGE)
+          fail($sformatf("%s: %s read at pclk edge %0d after the run ended gave the new word 0x%08h, expected it no earlier than edge %0d",
+                         what, name, since_change, got, STATUS_NEW_EDGE));
+        if (first_new == 0)
+          first_new = changed < released ? since_release : since_change;
+      end else begin
+        fail($sformatf("%s: %s read at pclk edge %0d after presetn rose gave 0x%08h, expected 0, 0x%08h or 0x%08h",
+                       what, name, since_release, got, sample.cycles_register ? old_cycles : old_status,
+                       sample.cycles_register ? new_cycles : new_status));
+      end
+    end
+    if (changed < released)
+      $display("[%s] %s: %0d reads from pclk edge %0d after release, reset value up to edge %0d, the ended run's word from edge %0d",
+               test_name, what, status_samples.size(), pclk_rises_between(released, status_samples[0].at), last_reset,
+               first_new);
+    else
+      $display("[%s] %s: %0d reads, reset value up to pclk edge %0d after release, old word up to %0.3f ns after the end (bound %0.3f ns), new word from pclk edge %0d after the end",
+               test_name, what, status_samples.size(), last_reset, last_old, old_limit, first_new);
+  endtask
+
+  task automatic apb_bist_start(int pause);
+    bist_arm();
+    apb_write_expect(ADDR_BIST_CTRL, bist_ctrl_word(1, DEFAULT_BACKGROUND, pause), 0, "BIST_CTRL start");
+    watch_bist_start(256);
+  endtask
+
+  task automatic run_status_apb();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] old_cycles;
+    logic [31:0] new_cycles;
+    real released;
+    real changed;
+    int pause;
+    string what;
+
+    // A first run sets DONE and the cycle count
+    apb_bist_start(8);
+    watch_bist_end(BIST_CYCLE_LIMIT, BIST_BASE_CYCLES + 16);
+    apb_wait_done(4000, status, cycles);
+    check_result("APB", status, cycles, expected_status(DEFAULT_BACKGROUND), BIST_BASE_CYCLES + 16);
+    old_cycles = cycles;
+
+    // Reads start 0 to 2 cycles after release, with either register first,
+    // so that together they sample every pclk edge.
+    for (int pass = 0; pass < 12; pass++) begin
+      bit across_end;
+      int offset;
+      across_end = pass < 6;
+      offset = (pass % 6) / 2;
+      pause = 10 + 2 * pass;
+      new_cycles = BIST_BASE_CYCLES + 2 * pause;
+      what = $sformatf("%s, reads from %0d cycles after release, %s first",
+                       across_end ? "presetn across the end" : "presetn within the run", offset,
+                       pass % 2 ? "BIST_CYCLES" : "BIST_STATUS");
+      apb_bist_start(pause);
+      repeat (1000) @(posedge clk);
+      @(negedge pclk);
+      presetn = 0;
+      if (across_end)
+        watch_bist_end(BIST_CYCLE_LIMIT, new_cycles);
+      repeat (4) @(negedge pclk);
+      presetn = 1;
+      released = $realtime;
+      repeat (offset) @(negedge pclk);
+      status_samples.delete();
+      apb_status_train(pass % 2, 12);
+      if (!across_end)
+        watch_bist_end(BIST_CYCLE_LIMIT, new_cycles);
+      changed = run_end_time();
+      if (across_end != (changed < released))
+        fail($sformatf("%s: the run ended at %0.3f ns and presetn rose at %0.3f ns", what, changed, released));
+      judge_apb_samples(what, released, changed, 32'h3, expected_status(DEFAULT_BACKGROUND), old_cycles, new_cycles);
+      old_cycles = new_cycles;
+    end
+  endtask
+
+  // From Test-Logic-Reset: select BIST_STATUS and stop in Capture-DR, so
+  // that the first capture is the twelfth edge after leaving the state.
+  task automatic tap_status_select();
+    logic unused;
+    tap_move(0);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+    tap_move(0);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, IR_BIST_STATUS[i], unused);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+  endtask
+
+  // Captures at the first edge, shifts out length bits and returns to Capture-DR
+  task automatic tap_status_capture(int length, output logic [63:0] word, output real captured);
+    logic bit_out;
+    tck_run = 1;
+    tms = 0;
+    tdi = 0;
+    @(posedge tck);
+    captured = $realtime;
+    @(negedge tck);
+    word = '0;
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, 0, bit_out);
+      word[i] = bit_out;
+    end
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+  endtask
+
+  // A full capture, short ones until captures_after_end past the run's end,
+  // a full one, then back to Run-Test/Idle
+  task automatic tap_status_train(int captures_after_end);
+    status_sample_t sample;
+    int left;
+    left = -1;
+    sample.cycles_register = 0;
+    sample.length = 64;
+    while (left != 0) begin
+      tap_status_capture(sample.length, sample.value, sample.at);
+      if ($isunknown(sample.value))
+        fail($sformatf("TAP BIST_STATUS unknown: %h", sample.value));
+      status_samples.push_back(sample);
+      sample.length = TAP_SHORT_LENGTH;
+      if (left > 0)
+        left--;
+      else if (tready_rise_cycle > bist_fall_cycle)
+        left = captures_after_end;
+    end
+    sample.length = 64;
+    tap_status_capture(sample.length, sample.value, sample.at);
+    status_samples.push_back(sample);
+    tap_move(1);
+    tap_move(1);
+    tap_move(0);
+  endtask
+
+  task automatic judge_tap_samples(string what, real released, real changed, logic [63:0] old_word,
+                                   logic [63:0] new_word);
+    int last_old;
+    int first_new;
+    last_old = -1;
+    first_new = -1;
+    foreach (status_samples[i]) begin
+      status_sample_t sample;
+      logic [63:0] mask;
+      logic [63:0] got;
+      int since_change;
+      sample = status_samples[i];
+      mask = sample.length >= 64 ? '1 : (64'(1) << sample.length) - 1;
+      got = sample.value & mask;
+      since_change = tck_rises_between(changed, sample.at);
+      if (got === (old_word & mask)) begin
+        if (changed < released)
+          fail($sformatf("%s: Capture-DR of BIST_STATUS %0.3f ns after trst_n rose gave 0x%h, the word from before the run ended at %0.3f ns, so it was sampled before the release at %0.3f ns",
+                         what, sample.at - released, got, changed, released));
+        if (since_change > STATUS_OLD_TCK)
+          fail($sformatf("%s: Capture-DR of BIST_STATUS at tck edge %0d after the run ended gave the old word 0x%h, expected the new one from edge %0d",
+                         what, since_change, got, STATUS_OLD_TCK + 1));
+        if (sample.at > changed)
+          last_old = since_change;
+      end else if (got === (new_word & mask)) begin
+        if (since_change < STATUS_NEW_EDGE)
+          fail($sformatf("%s: Capture-DR of BIST_STATUS at tck edge %0d after the run ended gave the new word 0x%h, expected it no earlier than edge %0d",
+                         what, since_change, got, STATUS_NEW_EDGE));
+        if (first_new < 0)
+          first_new = since_change;
+      end else begin
+        fail($sformatf("%s: Capture-DR of BIST_STATUS %0.3f ns after trst_n rose gave 0x%h, expected 0x%h or 0x%h",
+                       what, sample.at - released, got, old_word & mask, new_word & mask));
+      end
+    end
+    $display("[%s] %s: %0d captures, the first %0d tck edges after release, old word up to tck edge %0d after the end, new word from edge %0d",
+             test_name, what, status_samples.size(), tck_rises_between(released, status_samples[0].at), last_old,
+             first_new);
+  endtask
+
+  task automatic tap_bist_start(int pause);
+    logic [63:0] word;
+    bist_arm();
+    tap_ir_checked(IR_BIST_CFG);
+    tap_dr(25, tap_cfg_word(1, DEFAULT_BACKGROUND, pause), word);
+    watch_bist_start(256);
+  endtask
+
+  task automatic run_status_tap();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] old_cycles;
+    logic [31:0] new_cycles;
+    real released;
+    real changed;
+    int pause;
+    string what;
+    tck_log = 1;
+
+    // A first run sets DONE and the cycle count
+    tap_move(0);
+    tap_bist_start(8);
+    watch_bist_end(BIST_CYCLE_LIMIT, BIST_BASE_CYCLES + 16);
+    tap_wait_done(4000, status, cycles);
+    check_result("TAP", status, cycles, expected_status(DEFAULT_BACKGROUND), BIST_BASE_CYCLES + 16);
+    old_cycles = cycles;
+
+    // trst_n across the end, once with tck stopped and once with tck running
+    // in Test-Logic-Reset before and after the release
+    for (int pass = 0; pass < 2; pass++) begin
+      pause = 10 + 2 * pass;
+      new_cycles = BIST_BASE_CYCLES + 2 * pause;
+      what = pass ? "trst_n across the end, tck running" : "trst_n across the end, tck stopped";
+      tap_bist_start(pause);
+      if (pass == 0)
+        tap_stop();
+      repeat (1000) @(posedge clk);
+      if (pass == 1) begin
+        @(negedge tck);
+        tms = 1;
+      end
+      #3;
+      trst_n = 0;
+      watch_bist_end(BIST_CYCLE_LIMIT, new_cycles);
+      #100;
+      trst_n = 1;
+      released = $realtime;
+      if (pass == 1)
+        repeat (5) @(negedge tck);
+      status_samples.delete();
+      tap_status_select();
+      tap_status_train(4);
+      changed = run_end_time();
+      judge_tap_samples(what, released, changed, {old_cycles, 32'h3}, {new_cycles, expected_status(DEFAULT_BACKGROUND)});
+      old_cycles = new_cycles;
+    end
+
+    // trst_n within the run. Each pass restarts tck one cycle later, which
+    // moves the six-edge transfers and the seven-edge captures against the
+    // end, so the 42 passes meet every pair of their phases.
+    for (int pass = 0; pass < 42; pass++) begin
+      pause = 20 + 2 * pass;
+      new_cycles = BIST_BASE_CYCLES + 2 * pause;
+      what = $sformatf("trst_n within the run, tck %0d ns after release", 20 * pass);
+      tap_bist_start(pause);
+      tap_stop();
+      repeat (1000) @(posedge clk);
+      #3;
+      trst_n = 0;
+      #50;
+      trst_n = 1;
+      released = $realtime;
+      #(20.0 * pass);
+      status_samples.delete();
+      tap_status_select();
+      tap_status_train(4);
+      watch_bist_end(BIST_CYCLE_LIMIT, new_cycles);
+      changed = run_end_time();
+      if (changed < released)
+        fail($sformatf("%s: the run ended at %0.3f ns, before trst_n rose at %0.3f ns", what, changed, released));
+      judge_tap_samples(what, released, changed, {old_cycles, 32'h3}, {new_cycles, expected_status(DEFAULT_BACKGROUND)});
+      old_cycles = new_cycles;
+    end
+  endtask
+
   task automatic run_bist_apb();
     logic [31:0] status;
     logic [31:0] cycles;
@@ -1897,6 +2302,7 @@ module skopelos_ed_tb;
     tck_run = 0;
     tck_phase = 0.0;
     apb_end_cycle = 0;
+    tck_log = 0;
     word_count[0] = 0;
     word_count[1] = 0;
     out_index[0] = 0;
@@ -1922,6 +2328,8 @@ module skopelos_ed_tb;
 
     case (test_name)
       "workload", "dense64", "mix", "tiles", "chains", "flow":
+        watchdog_cycles = 400000;
+      "status_tap":
         watchdog_cycles = 400000;
       default:
         watchdog_cycles = 200000;
@@ -1959,6 +2367,8 @@ module skopelos_ed_tb;
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();
       "reset_tap":  run_reset_tap();
+      "status_apb": run_status_apb();
+      "status_tap": run_status_tap();
       "bist_apb":   run_bist_apb();
       "bist_tap":   run_bist_tap();
       "bist_both":  run_bist_both();

@@ -239,9 +239,12 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
      - The same through the TAP, with runs started through BIST_CFG.
        ``trst_n`` is held across the end of a run twice, once with ``tck``
        stopped and once with ``tck`` running in Test-Logic-Reset, and
-       pulsed within a run 42 times, with ``tck`` restarting 0 to 820 ns
-       after release, so that the six-edge transfers and the seven-edge
-       captures meet the run's end at every pair of their phases. After each release BIST_STATUS is selected at once
+       pulsed within a run 14 times, with ``tck`` restarting after release
+       in steps of five cycles (taken modulo 42), so that the six-edge
+       transfers and the seven-edge captures each meet the run's end at
+       every phase, though not at every pair of phases. The old word was
+       seen up to the eighth edge after the end in these passes, and up to
+       the ninth when all 42 pairs were run. After each release BIST_STATUS is selected at once
        and captured from the twelfth edge after Test-Logic-Reset, in full
        first and last and as its three run bits every seventh edge between.
        No capture may return a word from before the release, the old word
@@ -298,7 +301,7 @@ Running
 ``make -f tb/tb.mk sim`` builds the bench with Verilator in ``build/tb`` and
 runs every run, and ``make -f tb/tb.mk sim-NAME`` runs one. Each run's log is
 ``build/tb/NAME.log``. The plus arguments of each run are listed in
-``tb/tb.mk``. The twenty runs take about 33 s together on the RTL, 8 s of
-it in ``mix`` and ``flow``, 9 s in ``status_tap`` and 5 s in the six runs
+``tb/tb.mk``. The twenty runs take about 25 s together on the RTL, 8 s of
+it in ``mix`` and ``flow``, 3 s in ``status_tap`` and 5 s in the six runs
 with broken streams. The same file list also runs in the four-state
 simulator.

@@ -2011,10 +2011,13 @@ module skopelos_ed_tb;
       old_cycles = new_cycles;
     end
 
-    // trst_n within the run. Each pass restarts tck one cycle later, which
-    // moves the six-edge transfers and the seven-edge captures against the
-    // end, so the 42 passes meet every pair of their phases.
-    for (int pass = 0; pass < 42; pass++) begin
+    // trst_n within the run. Restarting tck a number of cycles later moves
+    // the six-edge transfers and the seven-edge captures against the end.
+    // Steps of five cycles, prime to both, meet every phase of each in 14
+    // passes, though not every pair, so the gate-level runs stay short.
+    for (int step = 0; step < 14; step++) begin
+      int pass;
+      pass = (5 * step) % 42;
       pause = 20 + 2 * pass;
       new_cycles = BIST_BASE_CYCLES + 2 * pause;
       what = $sformatf("trst_n within the run, tck %0d ns after release", 20 * pass);

@@ -157,8 +157,12 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
    * - ``no_last``
      - Slot 0 drops ``tlast`` on every tile but its last, so the next
        descriptor ends each tile's data. Slot 1 drops it on tiles 1 and 3,
-       and the descriptor after tile 1 is held back for 3,000 cycles. Every
-       word must match.
+       and the descriptor after tile 1 is held back for 3,000 cycles. Then
+       slot 1 sends one and three extra data beats without ``tlast`` after
+       tiles 0 and 1, and slot 0 sends the same as legal data with ``tlast``
+       on the last extra beat, in both cases eight zero bytes and then 0xA5
+       before the next descriptor, which loads an image. Every word must
+       match.
      -
    * - ``short_image``
      - A tile that loads an image sends only 100 (slot 0, tile 1), 301

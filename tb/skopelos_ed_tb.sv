@@ -970,6 +970,8 @@ module skopelos_ed_tb;
   // tile. The rebuilt beats go behind the loaded ones in stream[].
   localparam int MAX_TILES = 256;
   localparam logic [127:0] STRAY_DATA = {16{8'hFF}};
+  localparam logic [7:0]   JUNK_BYTE = 8'hA5;
+  localparam int           JUNK_ZEROS = 8;
 
   bit           edit_slot;
   int           tile_count;
@@ -1094,6 +1096,28 @@ module skopelos_ed_tb;
     edit_beats[position] = beat;
   endtask
 
+  // Junk bytes behind a tile's last coded byte, from beat position on, then
+  // extra beats. The first JUNK_ZEROS bytes are zero because the coder of
+  // the cases leaves the last symbols resting on the zero bits that the
+  // decoder reads past the last byte.
+  task automatic edit_junk(int position, int extra_beats, bit last);
+    logic [151:0] beat;
+    int junk;
+    junk = 0;
+    if (position < edit_beats.size()) begin
+      beat = edit_beats[position];
+      for (int b = $countones(beat[143:128]); b < 16; b++, junk++)
+        edit_set_byte(position, b, junk < JUNK_ZEROS ? 8'h00 : JUNK_BYTE);
+      edit_set_keep(position, 16'hFFFF);
+    end
+    repeat (extra_beats) begin
+      edit_beats.push_back(data_beat('0, 16'hFFFF, 0));
+      for (int b = 0; b < 16; b++, junk++)
+        edit_set_byte(edit_beats.size() - 1, b, junk < JUNK_ZEROS ? 8'h00 : JUNK_BYTE);
+    end
+    edit_set_last(edit_beats.size() - 1, last);
+  endtask
+
   task automatic edit_end(string violation);
     int top;
     top = 0;
@@ -1204,6 +1228,7 @@ module skopelos_ed_tb;
   endtask
 
   task automatic run_no_last();
+    int faulty;
     load_case("small");
     edit_begin(0);
     for (int i = 0; i < tile_count; i++) begin
@@ -1226,6 +1251,39 @@ module skopelos_ed_tb;
     end
     src_hold_cycles = 3000;
     edit_end("slot 1: no tlast on tiles 1 and 3, the descriptor after tile 1 held for 3000 cycles");
+    run_edited(80);
+
+    // Junk beats behind the tile's data, no tlast
+    load_case("small");
+    edit_begin(1);
+    faulty = 0;
+    for (int i = 0; i < tile_count; i++) begin
+      edit_tile(i);
+      if (i + 1 < tile_count && tile_image[i + 1] == IMAGE_BEATS) begin
+        edit_set_last(edit_beats.size() - 1, 0);
+        edit_junk(edit_beats.size(), 2 * faulty + 1, 0);
+        faulty++;
+      end
+    end
+    if (faulty < 2)
+      fail($sformatf("case %s slot 1: %0d tiles before a tile that loads an image, expected 2 or more", case_name,
+                     faulty));
+    edit_end("slot 1: one and three junk beats after tiles 0 and 1, no tlast, the next tile loads its image");
+    run_edited(80);
+
+    // Control, the same junk as legal data longer than the syntax
+    load_case("small");
+    edit_begin(0);
+    faulty = 0;
+    for (int i = 0; i < tile_count; i++) begin
+      edit_tile(i);
+      if (i + 1 < tile_count && tile_image[i + 1] == IMAGE_BEATS) begin
+        edit_set_last(edit_beats.size() - 1, 0);
+        edit_junk(edit_beats.size() - 1, 2 * faulty + 1, 1);
+        faulty++;
+      end
+    end
+    edit_end("slot 0: tiles 0 and 1 padded with junk up to one and three more beats, tlast on the last junk beat");
     run_edited(80);
   endtask
 

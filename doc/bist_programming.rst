@@ -73,8 +73,9 @@ reset register reads 0x10005500.
 
 DONE means that a run has ended since the last core reset. It stays 1 from
 an earlier run while a new one runs, so DONE alone does not mark the end
-of this run. The status seen on APB is a copy that is refreshed within
-about 20 ``pclk`` cycles. After the wait of step 3 it shows the run, with
+of this run. The status seen on APB is a copy, and a change in the core
+reaches it within 9 ``pclk`` cycles plus 6 ``clk`` cycles (Skopelos-ED
+interface, section Status transfers). After the wait of step 3 it shows the run, with
 RUNNING set until the run ends. A run lasts at least 3,072 ``clk`` cycles,
 which is 768 ``pclk`` cycles.
 

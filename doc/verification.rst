@@ -306,6 +306,6 @@ Running
 runs every run, and ``make -f tb/tb.mk sim-NAME`` runs one. Each run's log is
 ``build/tb/NAME.log``. The plus arguments of each run are listed in
 ``tb/tb.mk``. The twenty runs take about 25 s together on the RTL, 8 s of
-it in ``mix`` and ``flow``, 3 s in ``status_tap`` and 5 s in the six runs
+it in ``mix`` and ``flow``, 3 s in ``status_tap`` and 6 s in the six runs
 with broken streams. The same file list also runs in the four-state
 simulator.

@@ -153,6 +153,7 @@ clock_report $reports/6_cts_clocks_before_repair.rpt
 
 # TIMING REPAIR
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_opt_config -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin

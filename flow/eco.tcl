@@ -58,6 +58,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_opt_config -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

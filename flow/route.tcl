@@ -35,6 +35,7 @@ if {$step eq "global"} {
   # TIMING REPAIR ON GLOBAL ROUTES
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_opt_config -area_per_period $repair_area_per_period
   repair_timing -setup -setup_margin $setup_margin
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -hold -hold_margin $hold_margin

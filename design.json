@@ -72,19 +72,11 @@
       "+test=dense64",
       "+test=mix",
       "+test=tiles",
-      "+test=chains",
       "+test=flow",
-      "+test=bad_order",
-      "+test=bad_last",
-      "+test=no_last",
-      "+test=short_image",
-      "+test=bad_keep",
-      "+test=bad_room",
+      "+test=streams",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_tap",
-      "+test=status_apb",
-      "+test=status_tap",
       "+test=bist_apb",
       "+test=bist_tap +stuck_inst=u_line1_1 +stuck_addr=17 +stuck_bit=5 +stuck_value=1",
       "+test=bist_both +stuck_inst=u_mode_0 +stuck_addr=63 +stuck_bit=199 +stuck_value=0"

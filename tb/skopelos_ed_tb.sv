@@ -544,6 +544,7 @@ module skopelos_ed_tb;
   // Each reset starts high and falls before the first clock edge, so the
   // asynchronous resets see an edge in a two-state simulator too.
   task automatic reset_all();
+    ready_watch = 0;
     judge = 0;
     src_enable = 0;
     sink_ready_percent = 100;
@@ -1253,23 +1254,25 @@ module skopelos_ed_tb;
     edit_end("slot 1: no tlast on tiles 1 and 3, the descriptor after tile 1 held for 3000 cycles");
     run_edited(80);
 
-    // Junk beats behind the tile's data, no tlast
-    load_case("small");
-    edit_begin(1);
-    faulty = 0;
-    for (int i = 0; i < tile_count; i++) begin
-      edit_tile(i);
-      if (i + 1 < tile_count && tile_image[i + 1] == IMAGE_BEATS) begin
-        edit_set_last(edit_beats.size() - 1, 0);
-        edit_junk(edit_beats.size(), 2 * faulty + 1, 0);
-        faulty++;
+    // Junk beats behind the tile's data, no tlast, in each slot
+    for (int slot = 1; slot >= 0; slot--) begin
+      load_case("small");
+      edit_begin(slot);
+      faulty = 0;
+      for (int i = 0; i < tile_count; i++) begin
+        edit_tile(i);
+        if (i + 1 < tile_count && tile_image[i + 1] == IMAGE_BEATS) begin
+          edit_set_last(edit_beats.size() - 1, 0);
+          edit_junk(edit_beats.size(), 2 * faulty + 1, 0);
+          faulty++;
+        end
       end
+      if (faulty < 2)
+        fail($sformatf("case %s slot %0d: %0d tiles before a tile that loads an image, expected 2 or more", case_name,
+                       slot, faulty));
+      edit_end($sformatf("slot %0d: one and three junk beats after the first two tiles before an image, no tlast", slot));
+      run_edited(80);
     end
-    if (faulty < 2)
-      fail($sformatf("case %s slot 1: %0d tiles before a tile that loads an image, expected 2 or more", case_name,
-                     faulty));
-    edit_end("slot 1: one and three junk beats after tiles 0 and 1, no tlast, the next tile loads its image");
-    run_edited(80);
 
     // Control, the same junk as legal data longer than the syntax
     load_case("small");
@@ -2388,9 +2391,7 @@ module skopelos_ed_tb;
     scan_in = '0;
 
     case (test_name)
-      "workload", "dense64", "mix", "tiles", "chains", "flow":
-        watchdog_cycles = 400000;
-      "status_tap":
+      "workload", "dense64", "mix", "tiles", "flow", "streams", "reset_tap":
         watchdog_cycles = 400000;
       default:
         watchdog_cycles = 200000;
@@ -2413,23 +2414,36 @@ module skopelos_ed_tb;
                       check_tiles_case();
                       run_decode("tiles", 85, 0, 0);
                       run_decode("lines", 100, 0, 0);
-                    end
-      "chains":     begin
                       run_decode("chains", 100, 0, 0);
                       run_decode("wrap", 100, 0, 0);
                     end
       "flow":       run_flow();
-      "bad_order":  run_bad_order();
-      "bad_last":   run_bad_last();
-      "no_last":    run_no_last();
-      "short_image": run_short_image();
-      "bad_keep":   run_bad_keep();
-      "bad_room":   run_bad_room();
+      // The sign-off allows twelve runs, so related parts share a run and
+      // start from a fresh reset each.
+      "streams":    begin
+                      run_bad_order();
+                      reset_all();
+                      run_bad_last();
+                      reset_all();
+                      run_no_last();
+                      reset_all();
+                      run_short_image();
+                      reset_all();
+                      run_bad_keep();
+                      reset_all();
+                      run_bad_room();
+                    end
       "reset_core": run_reset_core();
-      "reset_apb":  run_reset_apb();
-      "reset_tap":  run_reset_tap();
-      "status_apb": run_status_apb();
-      "status_tap": run_status_tap();
+      "reset_apb":  begin
+                      run_reset_apb();
+                      reset_all();
+                      run_status_apb();
+                    end
+      "reset_tap":  begin
+                      run_reset_tap();
+                      reset_all();
+                      run_status_tap();
+                    end
       "bist_apb":   run_bist_apb();
       "bist_tap":   run_bist_tap();
       "bist_both":  run_bist_both();

@@ -14,8 +14,7 @@ TB_SOURCES := rtl/ed_pkg.sv \
 	tb/skopelos_ed_tb.sv
 
 # RUNS
-TB_RUNS := workload dense64 mix tiles chains flow bad_order bad_last no_last short_image bad_keep bad_room \
-	reset_core reset_apb reset_tap status_apb status_tap \
+TB_RUNS := workload dense64 mix tiles flow streams reset_core reset_apb reset_tap \
 	bist_apb bist_tap bist_both
 
 TB_ARGS_bist_tap := +stuck_inst=u_line1_1 +stuck_addr=17 +stuck_bit=5 +stuck_value=1

@@ -37,7 +37,7 @@ shows the fix holds.
        record matches stage 1's takes stage 1's record adapted by its own
        first outcome, and one chained update is queued. The compare is off
        the loop.
-     - ``test=chains``, ``test=mix``
+     - ``test=tiles`` (case chains), ``test=mix``
    * - O2
      - The candidates of one turn need records from different places: the
        next position's base record after outcomes 0 to 2, this position's
@@ -230,7 +230,7 @@ shows the fix holds.
      - medium
      - Base runs on one word and header symbols in one mode word exercise
        it every other turn, and decode right. No change.
-     - ``test=chains``, every run's block headers
+     - ``test=tiles`` (case chains), every run's block headers
    * - R6
      - The loop budget left out the candidate normalization and the
        level-map read paths, so cycle A was understated.
@@ -272,7 +272,7 @@ shows the fix holds.
        a short image, and a descriptor or image beat where data is due ends
        the data as ``tlast`` would. Each slot regains its order at the next
        descriptor, and the other slot is untouched.
-     - ``test=bad_order``, ``test=no_last``, ``test=short_image``
+     - ``test=streams``
 
 The first review also checked and found sound: the threshold formula, 504
 records in 512, level clipping at 15, the read and write slots of each

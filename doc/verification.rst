@@ -30,7 +30,7 @@ master, and one task for each run.
 * While ``rst_n`` is low, ``s_axis_tready``, ``s_axis_room`` and
   ``dec_valid`` must be low. After reset they must never be unknown.
 * A source that keeps the room rule must never see ``s_axis_tready`` low
-  outside reset and BIST. Every decoding run checks this, except
+  outside reset and BIST. Every decoding run checks this, except the part
   ``bad_room``.
 * The APB master expects exactly one wait state on every transfer, except the
   first one after ``presetn``. The TAP master changes ``tms`` and ``tdi``
@@ -84,7 +84,7 @@ contexts change if a block reads a left row outside its own.
 Broken streams
 --------------
 
-The runs ``bad_order`` to ``bad_room`` check the table of streams that
+The parts ``bad_order`` to ``bad_room`` of the run ``streams`` check the table of streams that
 break the rules in the interface specification (Skopelos-ED interface,
 section Streams that break the rules). Each pass loads case small, then
 rebuilds the beats and expected words of one slot in the bench, tile by
@@ -131,7 +131,7 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        SAVE. Then case lines, tiles that start where the previous tile left
        high levels in the level lines.
      - L1, L4, R4
-   * - ``chains``
+   * - ``tiles``, second part
      - Case chains, long runs of range symbols and base symbols on one
        context. Then case wrap, blocks whose rows run past the superblock
        row and columns past unit 1023.
@@ -141,7 +141,7 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        limited to one beat in seven cycles, and ``dec_ready`` high 45% of
        the time. ``s_axis_tready`` must stay high throughout.
      - O5
-   * - ``bad_order``
+   * - ``streams``, part ``bad_order``
      - Data beats where a descriptor is due, all bytes 0xFF: two before the
        first descriptor of slot 1 after reset, then in each slot in turn one
        to five after every tile's ``tlast`` beat, the slot's last tile
@@ -149,12 +149,12 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        of zero bits past its last byte would decode differently. Every word
        of both slots must match the legal case.
      -
-   * - ``bad_last``
+   * - ``streams``, part ``bad_last``
      - In each slot in turn, ``tlast`` on every descriptor beat, on image
        beats 0, 255, 256 and 383 of tiles 0 and 1, and on every image beat
        of tile 2. Every word must match.
      -
-   * - ``no_last``
+   * - ``streams``, part ``no_last``
      - Slot 0 drops ``tlast`` on every tile but its last, so the next
        descriptor ends each tile's data. Slot 1 drops it on tiles 1 and 3,
        and the descriptor after tile 1 is held back for 3,000 cycles. Then
@@ -164,14 +164,14 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        before the next descriptor, which loads an image. Every word must
        match.
      -
-   * - ``short_image``
+   * - ``streams``, part ``short_image``
      - A tile that loads an image sends only 100 (slot 0, tile 1), 301
        (slot 1, tile 1), none (slot 0, tile 2) or 383 (slot 1, tile 2) of
        its 384 image beats, one pass each. Its words are a placeholder. The
        next tile loads a full image (tile 2, or tile 0 again after tile 2)
        and must match, as must the tiles before.
      -
-   * - ``bad_keep``
+   * - ``streams``, part ``bad_keep``
      - Slot 0: ``tkeep`` with gaps on data beats whose gaps hold the tile's
        own bytes, an empty ``tkeep`` on a one-byte last beat with 0xFF in
        bytes 1 to 15, an extra last beat with an empty ``tkeep`` and byte 0
@@ -181,7 +181,7 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        ``tkeep`` of 0x8001 in tile 1. Both tiles are placeholders, and the
        tiles after them must match.
      -
-   * - ``bad_room``
+   * - ``streams``, part ``bad_room``
      - Case small with slot 0, then case mix with slot 1, presenting beats
        whatever their room, with ``dec_ready`` high 50% and 60% of the
        time. Both slots must match. The source must have presented a beat
@@ -225,7 +225,7 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        the default pause is started through the TAP and survives a
        ``trst_n`` pulse, and both interfaces report it.
      - L2, L5, S3
-   * - ``status_apb``
+   * - ``reset_apb``, part ``status_apb``
      - BIST runs started through APB with short pauses. Six times
        ``presetn`` is asserted while a run is in progress and released
        after it has ended, and six times it is asserted and released within
@@ -239,7 +239,7 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
        its end and its new words from the fourth ``pclk`` edge after it. The
        end is timed one cycle before ``s_axis_tready`` rises.
      -
-   * - ``status_tap``
+   * - ``reset_tap``, part ``status_tap``
      - The same through the TAP, with runs started through BIST_CFG.
        ``trst_n`` is held across the end of a run twice, once with ``tck``
        stopped and once with ``tck`` running in Test-Logic-Reset, and
@@ -305,7 +305,9 @@ Running
 ``make -f tb/tb.mk sim`` builds the bench with Verilator in ``build/tb`` and
 runs every run, and ``make -f tb/tb.mk sim-NAME`` runs one. Each run's log is
 ``build/tb/NAME.log``. The plus arguments of each run are listed in
-``tb/tb.mk``. The twenty runs take about 25 s together on the RTL, 8 s of
-it in ``mix`` and ``flow``, 3 s in ``status_tap`` and 6 s in the six runs
-with broken streams. The same file list also runs in the four-state
+``tb/tb.mk``. The sign-off allows twelve runs, so ``tiles``, ``streams``,
+``reset_apb`` and ``reset_tap`` run several parts, each from a fresh reset.
+The twelve runs took 31.5 s together on the RTL at 674e42e, on a loaded
+machine, 10 s of it in ``mix`` and ``flow``, 5 s in ``streams`` and 5 s in
+``reset_tap``. The same file list also runs in the four-state
 simulator.

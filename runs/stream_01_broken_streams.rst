@@ -4,8 +4,11 @@ Streams that break the rules
 The interface gave the legal stream but not what the ports show when a
 source breaks it. We wrote the outcome of each violation into the interface
 specification (section Bitstream input, Streams that break the rules) and
-added six bench runs that test it, each with the other slot decoding a legal
-stream at the same time and a legal LOAD tile after the faulty one.
+added six bench parts that test it, each with the other slot decoding a
+legal stream at the same time and a legal LOAD tile after the faulty one.
+They were six runs at first. The sign-off allows twelve runs, so since
+674e42e they are the parts of one run, ``streams``, each from a fresh
+reset.
 
 What the frozen RTL did
 -----------------------
@@ -28,7 +31,7 @@ Read from the RTL at 354a079 and seen in the new runs:
 
 In every case the other slot went on decoding, since its source kept the
 room rule and the stopped slot's FIFO never filled past it. The hang
-messages of the three failing runs on the frozen RTL read:
+messages of the three failing parts on the frozen RTL read:
 
 ::
 
@@ -53,13 +56,20 @@ None of the three rules acts on a legal stream, where a descriptor reaches
 the FIFO head only after its tile's last data beat has been taken or
 dropped. Every earlier run passes unchanged, with the same words.
 
+The part ``no_last`` also sends junk data beats behind a tile's coded bytes
+without ``tlast`` (first in slot 1 only, in both slots since 674e42e), and
+a control pass where the junk is legal data ended by ``tlast``. The junk
+starts with eight zero bytes: the case generator writes no padding and
+relies on zero bits past the last byte, so without ``tlast`` the bytes just
+after the coded ones are read as the tile's data.
+
 Result
 ------
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Part
      - Violation
      - Frozen RTL
      - After the fix

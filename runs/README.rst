@@ -223,3 +223,33 @@ record Equivalence from reset.
      - 0
      - 30,286
      - Release 1.0
+   * - clo-2
+     - 00e7b81
+     - ECO (layout tool's extraction)
+     - -9.1
+     - -0.035
+     - +9.4
+     -
+     - 0
+     - 30,307
+     - Setup at SS after the stream change
+   * - rel-4
+     - 11255ad
+     - whole sign-off
+     - -6.8
+     - -0.019
+     - +9.2
+     -
+     - 0
+     - 30,474
+     - Release 1.1 attempt
+   * - clo-3
+     - d0516b0
+     - ECO, sign-off slack check
+     - +3.2
+     - 0
+     - +9.2
+     -
+     - 0
+     - 30,478
+     - Setup at SS after the stream change

@@ -14,7 +14,7 @@ block is hardened flat in ASAP7 with 16 scan chains.
 **No release of the current RTL is signed off yet.** Releases are named by
 their commit, and a tag can stand beside one.
 
-* **Release 1.0, 354a079** (tag `v1.0` beside it): SIGNOFF OPEN. Every
+* **Release 1.0, 354a079**: SIGNOFF OPEN. Every
   check passed but the mutant draw (25 of 30 against 26), which stood on
   the pending list (run record Release 1.0). Its RTL stops a tile slot for
   good on some broken streams, which the current RTL no longer does.

@@ -161,7 +161,7 @@ early sign-off check on the placed DEF, and the check that the committed
 bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
-that passed and failed, and takes about 20 to 30 minutes (CI-RUN-NOTE).
+that passed and failed, and takes about 25 minutes (24 minutes in a clean-clone run at c26059a with an empty environment; the commits after it change only documents).
 
 | Target | What it does |
 |---|---|

@@ -253,3 +253,18 @@ record Equivalence from reset.
      - 0
      - 30,478
      - Setup at SS after the stream change
+   * - rel-5
+     - 1f06d82
+     - whole sign-off, hand-off, release
+     - +3.2
+     - 0
+     - +9.2
+     -
+     - 0
+     - 30,478
+     - Release 1.1
+
+``runs/signoff.csv`` is a generated file. The sign-off command writes it
+when it runs with ``--record`` (as ``make signoff`` runs it), with one row
+for each recorded figure. The copy here was written by the sign-off of
+release 1.1 (run rel-5) and is committed unchanged.

@@ -14,10 +14,10 @@ interface. How the engine meets it, with the floorplan, clock tree and power
 grid, is in the Skopelos-ED plan. BIST programming is described in the
 Skopelos-ED BIST programming note.
 
-Figures in this note come from release 1.0 (run record Release 1.0) unless
-a row names another run. The block is not signed off, because the sign-off's
-mutant draw is open. Timing, power and drop figures that pass
-through the macros rest on their typical-only views and are estimates.
+Figures in this note come from release 1.1, commit 1f06d82 (run record
+Release 1.1), unless a row names another run. Release 1.1 is signed off
+(SIGNOFF PASS). Timing, power and drop figures that pass through the macros
+rest on their typical-only views and are estimates.
 
 Hand-off views
 --------------
@@ -71,8 +71,13 @@ the macro's typical view.
 The kit's extraction rules hold one process model, so the three SPEF files
 carry the same parasitics. Their corners differ only in the cell views that
 the timer reads with them. They come from the layout tool's extraction,
-which reads the worst setup path 6 ps worse than the sign-off's own
-(+3.5 ps against +9.7 ps at SS in ``func``).
+which reads the worst setup path 6.4 ps worse than the sign-off's own
+extraction of the same layout: -3.2 ps against +3.2 ps at SS in ``func``,
+and -1.2 ps in ``bist``. Timed flat with the hand-off netlist and SPEF, the
+block therefore misses setup at SS by those amounts, on the path from mode
+bank ``u_mode_1`` into the range decoder's first stage that the sign-off
+passes. This is open; the sign-off's figures in this note are the ones
+signed off.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -112,8 +117,8 @@ south-west corner, to the pins' centres.
 =====  =====  ====  ==============  ==============================  =======
 Edge   Layer  Pins  Span (um)       Ports                           Clock
 =====  =====  ====  ==============  ==============================  =======
-west   M4     151   90.0 to 166.0   ``s_axis_*`` (bitstream input)  ``clk``
-east   M4     68    90.0 to 100.1   ``dec_*`` (decoded output)      ``clk``
+west   M4     151   90.0 to 149.9   ``s_axis_*`` (bitstream input)  ``clk``
+east   M4     68    90.0 to 117.5   ``dec_*`` (decoded output)      ``clk``
 north  M5     128   120.6 to 169.7  ``clk``, ``rst_n``              ``clk``
                                     APB (``p*``)                    ``pclk``
                                     TAP (``tck``, ``trst_n``,       ``tck``
@@ -154,15 +159,16 @@ mean of the rising-edge registers, from the sign-off's clocks check in mode
 =========  ========  ========  ========
 Clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    258.6     194.6     158.7
-``pclk``   78.8      57.6      45.6
-``tck``    102.0     74.9      59.9
+``clk``    268.5     202.5     165.2
+``pclk``   74.3      55.0      44.1
+``tck``    117.5     85.0      66.9
 =========  ========  ========  ========
 
-The skew at ``clk``'s registers is 23.8 ps, and the registers on port paths
-lie within 12.3 ps of the mean. The standalone constraints carry the same
-arrivals measured on the hand-off SPEF, which differ from these by 0.7 ps
-at most (the headers of the ``func`` files). The level above balances its
+The skew at ``clk``'s registers is 27.8 ps, and the registers on port paths
+lie within 7.1 ps of the mean in ``func`` (10.4 ps in ``shift``). The
+standalone constraints carry the same arrivals measured on the hand-off
+SPEF, which differ from these by 1.1 ps at most (the headers of the
+``func`` files). The level above balances its
 clock tree to the block's clock pins with these delays, or times the block
 flat.
 
@@ -200,9 +206,9 @@ Worst slack of the sign-off (release sign-off):
 =========  ========  ========  ========  ========  ========  ========
 Mode       Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
 =========  ========  ========  ========  ========  ========  ========
-``func``   +9.7      +256.5    +387.4    +21.4     +14.6     +9.9
-``shift``  +663.0    +777.4    +815.2    +21.4     +14.6     +9.9
-``bist``   +9.7      +256.5    +387.4    +21.4     +14.6     +9.9
+``func``   +3.2      +254.3    +384.1    +19.2     +14.1     +9.2
+``shift``  +708.8    +776.3    +815.3    +19.2     +14.1     +9.2
+``bist``   +3.2      +254.3    +384.1    +19.2     +14.1     +9.2
 =========  ========  ========  ========  ========  ========  ========
 
 Figures are in ps. The worst setup paths run from the read data of mode
@@ -248,7 +254,7 @@ through the block's own M9, which the abstract blocks.
 ===================================  ===================  ==========================
 Case                                 Figure               Run
 ===================================  ===================  ==========================
-dense-decode workload, TT            75.2 mW              release sign-off
+dense-decode workload, TT            75.5 mW              release sign-off
 full BIST run                        0.80 x the workload  ``make verify-bist-power``
 static drop at the workload, VDD     1.27% (8.9 mV)       release sign-off
 static drop at the workload, VSS     1.29% (9.0 mV)       release sign-off
@@ -331,7 +337,7 @@ other ``tck`` flops follow it. That flop captures its bit at the falling
 edge of the same period in which ``scan_in`` changed, so this chain moves a
 bit from ``scan_in`` to ``scan_out`` in one rising edge fewer than its flop
 count. It is the chain whose position 0 has the edge ``fall`` in the chain
-definition (chain 15 in release 1.0, 1,149 flops and 1,148 edges).
+definition (chain 15 in release 1.1, 1,149 flops and 1,148 edges).
 
 BIST hookup
 -----------

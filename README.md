@@ -160,7 +160,7 @@ early sign-off check on the placed DEF, and the check that the committed
 bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
-that passed and failed, and takes about 25 minutes (25 minutes in a clean-clone run of 1f06d82 with an empty environment, on the machine of release 1.1; the commits after it change only documents).
+that passed and failed, and takes 20 to 25 minutes (20 minutes in a clean-clone run of d77867d with an empty environment, on the machine of release 1.1, and 25 minutes for 1f06d82 beside the release's layout; the commits after d77867d change only documents).
 
 | Target | What it does |
 |---|---|

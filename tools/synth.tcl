@@ -34,8 +34,8 @@ set_design_rules -same_polarity
 # The netlist build optimises across the units' borders and still groups most cells into their units. The
 # units build keeps the plan's units apart, each built in place with the timing of the whole design, so
 # its counts by unit are exact. The borders cost timing on the decode loop, so that netlist is not used.
-# The reset synchronizers keep their borders, so that the test-mode bypass stays a multiplexer after the
-# second flop and no register's next-state logic absorbs it. The two-flop synchronizers hold no logic to
+# The reset synchronizers keep their borders, so that their test-mode bypass, kit cells instantiated in
+# the RTL, stays after the second flop and no register's next-state logic absorbs it. The two-flop synchronizers hold no logic to
 # absorb, and keeping their borders as well cost 2,000 cells and 19 ps of placed slack in one build.
 if {$build eq "netlist"} {
   set_keep_hierarchy -all -across ed_reset_sync*
@@ -63,12 +63,16 @@ read_slang -top skopelos_ed {*}$sources
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $source_dir/constraints/func.sdc
 
-# The RTL's clock gates stay, also those whose enable is constant in this build.
-foreach cell [get_cells *] {
-  if {[string match ICG* [get_property $cell ref_name]]} {
+# Kit cells that the RTL instantiates stay as they are: the clock gates, also those whose enable is
+# constant in this build, and the reset synchronizers' bypass multiplexers.
+set kit_cells 0
+foreach cell [get_cells -hierarchical *] {
+  if {[string match *_ASAP7_75t_* [get_property $cell ref_name]]} {
     set_dont_touch $cell
+    incr kit_cells
   }
 }
+puts "kit cells kept as instantiated: $kit_cells"
 
 # SYNTHESIS
 file mkdir $out_dir

@@ -18,58 +18,6 @@ link_design $design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# RESET BYPASS
-# Synthesis may build a reset synchronizer's test-mode bypass as a 2-2-2
-# OR-AND or AND-OR gate with a consensus term of the raw reset and the
-# synchronized one. The term is redundant, but it lets the raw reset reach
-# the reset logic in functional mode, where the crossing check rightly
-# reports it. The gate is rebuilt without that term, as a 2-2 gate.
-set db [ord::get_db]
-foreach flop [$block getInsts] {
-  if {![regexp {^(.*)\.sync\$} [$flop getName] -> prefix] || ![string match DFFASR* [[$flop getMaster] getName]]} {
-    continue
-  }
-  set raw [[$flop findITerm RESETN] getNet]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match "$prefix.*" [$inst getName]] || ![regexp {^(OA|AO)222(x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> form drive flavour]} {
-      continue
-    }
-    # The consensus term pairs the raw reset with a net that another term
-    # also reads, the synchronized reset.
-    set nets [dict create]
-    foreach group {A B C} {
-      dict set nets $group [list [[$inst findITerm ${group}1] getNet] [[$inst findITerm ${group}2] getNet]]
-    }
-    set consensus ""
-    dict for {group pair} $nets {
-      set other [lsearch -all -inline -not -exact $pair $raw]
-      if {[llength $other] != 1} {
-        continue
-      }
-      foreach {elsewhere elsewhere_pair} $nets {
-        if {$elsewhere ne $group && [lsearch -exact $elsewhere_pair [lindex $other 0]] >= 0} {
-          set consensus $group
-        }
-      }
-    }
-    if {$consensus eq ""} {
-      continue
-    }
-    set kept [lsearch -all -inline -not -exact {A B C} $consensus]
-    set output [[$inst findITerm Y] getNet]
-    set pairs [lmap group $kept {list [[$inst findITerm ${group}1] getNet] [[$inst findITerm ${group}2] getNet]}]
-    set name [$inst getName]
-    odb::dbInst_destroy $inst
-    set gate [odb::dbInst_create $block [$db findMaster ${form}22x2_$flavour] $name]
-    foreach pin {A B} pair $pairs {
-      [$gate findITerm ${pin}1] connect [lindex $pair 0]
-      [$gate findITerm ${pin}2] connect [lindex $pair 1]
-    }
-    [$gate findITerm Y] connect $output
-    puts "Reset bypass $name: $master rebuilt as ${form}22x2_$flavour without its consensus term $consensus"
-  }
-}
 set um2 [expr {double($dbu) * $dbu}]
 
 # CELL AREA

@@ -8,6 +8,7 @@ module ed_reset_sync (
 
   logic meta;
   logic sync;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,6 +20,21 @@ module ed_reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : sync;
+  // TEST-MODE BYPASS
+  // The multiplexer is built from kit cells so that synthesis cannot add the
+  // redundant term (raw reset AND synchronized reset), which would let the
+  // raw reset through in functional mode.
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (sync),
+    .Y  (rst_n_out)
+  );
 
 endmodule

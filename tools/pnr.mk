@@ -2,7 +2,7 @@
 # The stages in flow/ run in laypnr, each from the database of the one
 # before. Pictures are drawn by openroad from the placed DEF.
 PNR_DIR ?= $(BUILD)/pnr
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PNR_SDC ?= constraints/func.sdc
 PNR_SETTINGS := flow/settings.tcl flow/libraries.tcl

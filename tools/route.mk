@@ -2,7 +2,7 @@
 # Each stage runs in laypnr from the database of the one before, starting at
 # the placed database. The GDS is merged by KLayout from the final DEF.
 ROUTE_DIR ?= $(BUILD)/route
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 ROUTE_SETTINGS := flow/settings.tcl flow/settings_route.tcl
 ROUTE_SDC ?= constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
 ROUTE_PLACED ?= $(PNR_DIR)/5_place.odb

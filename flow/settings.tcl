@@ -5,7 +5,9 @@ set vt_tags {R L SL}
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram_256x64}
 # The kit's fractional drives, flops without a scan twin and the DC clock gates
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICGx*DC_*}
-set threads 4
+# Every stage sets this thread count itself, whatever the tool was started
+# with, since the placement and routing results change with the count.
+set threads 8
 
 # FLOORPLAN
 set target_utilization 0.56

@@ -15,7 +15,7 @@ rm -f "$logs"/*.result
 rtl_steps=("model" "signoff-ci" "verify-xcheck-rtl")
 placed_steps=("verify-xcheck-netlist" "check-floorplan" "check-bump-sources" "equiv-placed" "verify-placed" "early")
 all_steps=("${rtl_steps[@]}" "place" "${placed_steps[@]}")
-make_options=(--no-print-directory PNR_THREADS=4 EARLY_JOBS=8 SIGNOFF_CI_JOBS=6)
+make_options=(--no-print-directory EARLY_JOBS=8 SIGNOFF_CI_JOBS=6)
 
 run_step() {
   local step=$1

@@ -520,6 +520,27 @@ the register tree, so the loop's launch at the macros and its capture at the
 registers see the same tree. We bound the skew at 50 ps in the tree builder,
 which the loop margin carries.
 
+Each macro clock pin has a buffer of its own, and the point of the tree that
+feeds it sets the macro's arrival. A loop macro takes part in both cycles of
+the state loop. Its address and write data come from registers and end
+cycle B at the macro, and its read data leave the macro and end cycle A at
+the stage-1 registers. A macro clock that arrives d later than before gives
+cycle B d more time and takes d from cycle A, so setup is best where the two
+halves have the same slack::
+
+   d = (slack of cycle A − slack of cycle B) / 2
+
+By the budget of the state loop, cycle A has 140 ps more in hand than cycle
+B, so the macros should be clocked about 70 ps after the registers. The
+clock tree stage measures the two halves of each macro instead, on the
+placed design with the tree built, and feeds the macro from the point of the
+tree that comes nearest the balanced arrival. It finds the macros as block
+instances and the loop registers as the registers that their paths start or
+end at, and it tries a few points within 40 um of the pin, keeping the one
+that leaves the worst half of the loop best. Macros with a tenth of the
+period in hand on both halves (the level lines) keep a feed at the depth of
+the registers.
+
 Clock gating uses ICG cells behind ``ed_clock_gate``:
 
 * one for each group of four level-map rows, eight a tile (512 flops each)

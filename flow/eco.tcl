@@ -58,24 +58,6 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 
-# USEFUL SKEW AT THE MACROS
-# Each macro's clock pin hangs on its own buffer, fed from the nearest leaf
-# of the register tree, so its arrival follows that leaf and not the loop.
-# Where the read-data half of a macro's state loop misses and its address
-# half has room, the buffer is swapped for a faster one. Where the address
-# half misses and the read-data half has room, buffers are added at the pin.
-foreach macro $eco_macro_clock_faster {
-  set pin [get_pins $macro/$macro_clock_pin]
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-  replace_cell $driver $eco_fast_clock_buffer
-}
-foreach {macro count} $eco_macro_clock_delay {
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -load_pins [get_pins $macro/$macro_clock_pin] -buffer_cell $eco_skew_buffer \
-      -buffer_name clk_skew -net_name clk_skew
-  }
-}
-
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_opt_config -area_per_period $repair_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin

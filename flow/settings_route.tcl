@@ -77,9 +77,12 @@ set clock_sink_cluster 24
 set clock_sink_diameter 40             ;# um
 
 # The macro row's clock pins join the register tree after it is built, each
-# through a buffer of its own at the depth of the leaf drivers.
+# through a buffer of its own. The loop macros' buffers are then fed from the
+# point of the tree that balances the two halves of the state loop.
 set macro_clock_pin clk
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_reach 40                ;# um from the pin to the point of the tree that feeds it
+set macro_clock_trials 4                ;# points tried for each macro besides its first feed
 
 # TIMING REPAIR
 set setup_margin 0
@@ -91,16 +94,6 @@ set eco_setup_margin 10                ;# ps, so setup closes with room at sign-
 # repairs on the state loop stopped with 12,900 um2 of the core still free,
 # so they may spend more area for each step of slack.
 set repair_area_per_period 20          ;# percent of area for 1% of the period
-
-# Macro clocks in the ECO, from the routed design of 11255ad at SS: the
-# mode banks' read data reach the stage-1 register 10 and 13 ps late with 23
-# and 14 ps to spare on their address, and u_cdf_s1_1 is clocked 108 ps
-# before the other macros, so its address misses by 18 ps with 71 to spare
-# on its read data.
-set eco_macro_clock_faster {u_mode_0.u_ram u_mode_1.u_ram}
-set eco_fast_clock_buffer BUFx4_ASAP7_75t_SL
-set eco_macro_clock_delay {u_cdf_s1_1.u_ram 2 u_cdf_s2_1.u_ram 1}   ;# buffers added at the pin
-set eco_skew_buffer BUFx2_ASAP7_75t_L
 
 # Slew and load are repaired with room to spare. Without it, routed wires
 # gave slews of up to 334 ps against the 320 ps limit that the global routes

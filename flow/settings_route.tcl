@@ -90,9 +90,11 @@ set hold_margin 10                     ;# ps at FF, for the routed wires to come
 set eco_hold_margin 0                  ;# ps, on the sign-off parasitics themselves
 set eco_setup_margin 10                ;# ps, so setup closes with room at sign-off
 
-# Each repair trades area against slack at a fixed rate. At the default the
-# repairs on the state loop stopped with 12,900 um2 of the core still free,
-# so they may spend more area for each step of slack.
+# Each repair trades area against slack at a fixed rate. At the default (1.2)
+# the repairs on the state loop stop with most of the core's free area
+# unused. With the balanced macro clocks, 20 ended the clock tree stage at
+# +3.3 ps and global routing at +2.0 ps, where the default gave -16.6 and
+# -11.3 ps for 1.7% less cell area.
 set repair_area_per_period 20          ;# percent of area for 1% of the period
 
 # Slew and load are repaired with room to spare. Without it, routed wires

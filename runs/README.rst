@@ -263,6 +263,36 @@ record Equivalence from reset.
      - 0
      - 30,478
      - Release 1.1
+   * - syn-13
+     - 47fa0d4
+     - placement
+     - -16.2
+     - -0.08
+     -
+     -
+     -
+     - 29,601
+     - The reset bypass from kit cells
+   * - cts-1
+     - c0a4021, area per period 20
+     - global route
+     - +2.0
+     - 0
+     - +10.1
+     - 6 edges
+     -
+     - 30,851
+     - Macro clock arrival in the clock tree
+   * - cts-2
+     - c0a4021, area per period 1.2
+     - global route
+     - -11.3
+     - -0.06
+     - +10.1
+     - 120 edges
+     -
+     - 30,335
+     - Macro clock arrival in the clock tree
 
 ``runs/signoff.csv`` is a generated file. The sign-off command writes it
 when it runs with ``--record`` (as ``make signoff`` runs it), with one row

@@ -264,6 +264,16 @@ record Equivalence from reset.
      - 30,478
      - Release 1.1
    * - syn-13
+     - 2c92a56 against 00e7b81
+     - placement
+     - +15.6 against +1.3
+     - 0
+     -
+     -
+     -
+     - 29,670 against 29,679
+     - Synthesis and the state loop
+   * - syn-14
      - 47fa0d4
      - placement
      - -16.2
@@ -274,7 +284,7 @@ record Equivalence from reset.
      - 29,601
      - The reset bypass from kit cells
    * - cts-1
-     - c0a4021, area per period 20
+     - 6e78a39, area per period 20
      - global route
      - +2.0
      - 0
@@ -284,7 +294,7 @@ record Equivalence from reset.
      - 30,851
      - Macro clock arrival in the clock tree
    * - cts-2
-     - c0a4021, area per period 1.2
+     - 6e78a39, area per period 1.2
      - global route
      - -11.3
      - -0.06

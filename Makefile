@@ -65,15 +65,31 @@ check-bump-sources: $(PNR_DIR)/5_place.def
 # than the one that wrote it: KLayout (GDS, abstract), Yosys (netlists),
 # OpenSTA (Liberty, SPEF, constraints) and the simulator, which flushes
 # every chain of the chain definition through the handed-off netlist (make
-# verify-scan). Logs and reports in $(HANDOFF_DIR)/checks.
+# verify-scan). OpenSTA then times the netlist, the SPEF and the standalone
+# constraints flat in every mode and corner, and the hand-off fails where the
+# worst setup or hold slack differs from the sign-off's recorded figure by
+# more than HANDOFF_TIMING_TOLERANCE ps (make handoff-timing). Logs and
+# reports in $(HANDOFF_DIR)/checks.
 HANDOFF_MODES := func shift bist
 HANDOFF_JOBS ?= 5
 HANDOFF_PATHS ?= 10
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME).$(mode).$(corner).sdc))
-HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_NAME).chains
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME).$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_NAME).chains
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-views handoff-all
+# The sign-off's extraction of the final design, one SPEF per corner by the
+# sign-off's corner names (make signoff writes it), and the sign-off's report
+# with its recorded figures. Each hand-off corner and the sign-off corner it
+# stands for, as scripts/view_corners.tcl pairs them.
+HANDOFF_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/report.json
+HANDOFF_SIGNOFF_CORNERS := slow=SS typical=TT fast=FF
+HANDOFF_TIMING_TOLERANCE ?= 0.5
+HANDOFF_TIMINGS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_CHECKS)/$(mode).$(corner).timing.log))
+
+.PHONY: handoff handoff-views handoff-all handoff-timing
 
 handoff-all: gds
 	$(MAKE) --no-print-directory handoff
@@ -99,6 +115,39 @@ $(HANDOFF_NAME).%.sdc: $(HANDOFF_NAME).v $(foreach corner,$(HANDOFF_CORNERS),$(H
 	  || { rm -f $@.new; echo "handoff: the standalone constraints $* failed"; \
 	    tail -5 $(HANDOFF_CHECKS)/$*.*.log; exit 1; }
 
+# The hand-off SPEF of each corner: a copy of the sign-off's extraction at that
+# corner. The Liberty views are written from it (tools/handoff.mk). Make stops
+# with "No rule to make target" where the sign-off SPEF is missing.
+define handoff_spef_rule
+$(HANDOFF_NAME).$(1).spef: $(HANDOFF_SPEF_DIR)/$(2).spef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $$< $$@.new && mv $$@.new $$@
+endef
+$(foreach pair,$(HANDOFF_SIGNOFF_CORNERS),$(eval $(call handoff_spef_rule,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
+
+# Flat timing of the hand-off views of one mode and corner (stem MODE.CORNER)
+# in OpenSTA: the netlist, the corner's SPEF and the standalone constraints.
+$(HANDOFF_CHECKS)/%.timing.log: $(HANDOFF_NAME).%.sdc $(HANDOFF_NAME).v $(HANDOFF_SPEFS) scripts/handoff_timing.tcl \
+  scripts/view_corners.tcl
+	@mkdir -p $(HANDOFF_CHECKS)
+	@echo "handoff: flat timing $*, log in $@"
+	@mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_NETLIST=$(HANDOFF_NAME).v \
+	  VIEW_SPEF=$(HANDOFF_NAME).$$corner.spef VIEW_SDC=$(HANDOFF_NAME).$*.sdc \
+	  sta -no_init -exit scripts/handoff_timing.tcl > $@.new 2>&1 \
+	  && mv $@.new $@ \
+	  || { echo "handoff: the flat timing $* failed"; tail -5 $@.new; exit 1; }
+
+# The flat timing of every mode and corner against the sign-off's figures
+# (make -j $(HANDOFF_JOBS) handoff-timing, as the handoff target runs it).
+handoff-timing: $(HANDOFF_TIMINGS)
+	@set -o pipefail; python3 scripts/compare_handoff_timing.py --report $(HANDOFF_SIGNOFF_REPORT) \
+	  --def $(HANDOFF_DEF) --tolerance $(HANDOFF_TIMING_TOLERANCE) \
+	  $(foreach pair,$(HANDOFF_SIGNOFF_CORNERS),--corner $(pair)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --log $(mode).$(corner)=$(HANDOFF_CHECKS)/$(mode).$(corner).timing.log)) \
+	  | tee $(HANDOFF_CHECKS)/timing.txt
+
 $(HANDOFF_NAME).chains: $(HANDOFF_DEF) scripts/scan_chains.py flow/settings.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	python3 scripts/scan_chains.py --def $< --settings flow/settings.tcl --platform $(PLATFORM_DIR) --output $@
@@ -122,7 +171,8 @@ handoff:
 	@$(MAKE) --no-print-directory verify-scan VERIFY_NETLIST=$(HANDOFF_NAME).v VERIFY_CHAINS=$(HANDOFF_NAME).chains \
 	  VERIFY_DIR=$(HANDOFF_CHECKS)/simulation 2>&1 | tee $(HANDOFF_CHECKS)/chains.log | grep "^verify-scan: [SF]"; \
 	  test $${PIPESTATUS[0]} -eq 0
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), each read back"
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-timing
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), each read back, timed flat as the sign-off"
 
 # CI
 ci:

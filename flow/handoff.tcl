@@ -34,17 +34,38 @@ if {$step eq "layout"} {
 
 } else {
   # TIMING VIEWS OF ONE CORNER
-  # The kit has one set of extraction rules, so the three corners' SPEF files
-  # carry the same parasitics; the cell views differ.
+  # From the corner's hand-off SPEF, which is the sign-off's extraction of
+  # the final design at that corner, so that the views time the block as the
+  # sign-off judged it. The SPEF is read between markers, and the hand-off
+  # fails on any warning or error between them (a net or pin of the SPEF that
+  # the DEF lacks). Every net with a load must be annotated in full.
   read_one_corner $step
   read_layout_lefs
   read_def $::env(HANDOFF_DEF)
-  source $platform/setRC.tcl
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/$design.$step.spef
+  puts "=== reading spef $out/$design.$step.spef"
   read_spef $out/$design.$step.spef
+  puts "=== read spef"
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "the SPEF annotates some nets in part: $annotation"
+  }
+  set unloaded 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    # A pin on no net gives the pointer NULL.
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+        error "the SPEF leaves out $name, which drives [llength $loads] pins"
+      }
+    }
+    incr unloaded
+  }
+  puts "annotation: every driver with a load annotated, $unloaded without a load"
 
   # Functional mode, from a copy of its constraints without driving cells.
   # write_timing_model would count the driving cell into every arc.

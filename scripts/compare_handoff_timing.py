@@ -191,9 +191,9 @@ def main():
     print(f"handoff timing: the sign-off's report {args.report} (verdict {report.get('verdict')}), "
           f"the hand-off DEF {args.def_file} judged by it" if ours is not None and judged == [ours] else
           f"handoff timing: the sign-off's report {args.report} (verdict {report.get('verdict')})")
-    print(f"{'mode':6} {'corner':8} {'check':5} {'flat ps':>9} {'sign-off ps':>11} {'apart ps':>9}  worst flat path")
+    print(f"{'mode':6} {'corner':10} {'check':5} {'flat ps':>9} {'sign-off ps':>11} {'apart ps':>9}  worst flat path")
     for mode, corner, tag, kind, flat, signoff, gap, start, end in rows:
-        print(f"{mode:6} {corner + ' ' + tag:8} {kind:5} {flat:+9.3f} {signoff:+11.3f} {gap:+9.3f}  "
+        print(f"{mode:6} {corner + ' ' + tag:10} {kind:5} {flat:+9.3f} {signoff:+11.3f} {gap:+9.3f}  "
               f"{start} -> {end}")
     if failures:
         for failure in failures:

@@ -45,10 +45,14 @@ File                                  Contents                              Read
 ``skopelos_ed.{slow,typical,fast}``   timing view (``.lib``) and            OpenSTA: the views' pins
                                       parasitics (``.spef``) at SS          against the abstract; each
                                       (0.63 V, 100 C), TT and FF            SPEF annotates every loaded
-                                      (0.77 V, 0 C)                         net of the netlist
+                                      (0.77 V, 0 C); the SPEF is the        net of the netlist
+                                      sign-off's extraction
 ``skopelos_ed.MODE.CORNER.sdc``       standalone constraints of ``func``,   OpenSTA: same worst paths
                                       ``shift`` and ``bist`` at each        as the project's own
-                                      corner                                constraints
+                                      corner                                constraints; with the
+                                                                            netlist and SPEF, the
+                                                                            sign-off's worst slacks
+                                                                            within 0.5 ps
 ``skopelos_ed.chains``                scan chain definition                 the simulator: every chain
                                                                             flushed through the netlist
 ====================================  ====================================  ==========================
@@ -68,16 +72,17 @@ driving cell into every arc. Their clocks are propagated, so each arc
 includes the block's own clock tree. Every arc that passes a macro rests on
 the macro's typical view.
 
+The SPEF of each corner is a copy of the sign-off's extraction of the final
+design at that corner (SS, TT, FF), and each Liberty view is written from
+it, so the views time the block on the parasitics that the sign-off judged.
 The kit's extraction rules hold one process model, so the three SPEF files
 carry the same parasitics. Their corners differ only in the cell views that
-the timer reads with them. They come from the layout tool's extraction,
-which reads the worst setup path 6.4 ps worse than the sign-off's own
-extraction of the same layout: -3.2 ps against +3.2 ps at SS in ``func``,
-and -1.2 ps in ``bist``. Timed flat with the hand-off netlist and SPEF, the
-block therefore misses setup at SS by those amounts, on the path from mode
-bank ``u_mode_1`` into the range decoder's first stage that the sign-off
-passes. This is open; the sign-off's figures in this note are the ones
-signed off.
+the timer reads with them. The views of release 1.1 itself carry the layout
+tool's own extraction instead, which reads the worst setup path 6.4 ps worse
+than the sign-off's: flat, they miss setup at SS by 3.2 ps in ``func`` and
+1.2 ps in ``bist``, where the sign-off passes with +3.2 ps (run record
+Hand-off views on the sign-off's parasitics). Views built from the present
+hand-off rules (section Flat timing) carry the sign-off's extraction.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -106,6 +111,96 @@ own. For setup and hold, the worst paths of the block and of each clock,
 and the worst path to every endpoint that an input reaches and to every
 output, must start and end at the same pins under both, with slacks within
 1 ps. The files are valid for this netlist only.
+
+Flat timing
+~~~~~~~~~~~
+
+``make handoff`` ends by timing the hand-off netlist, each corner's SPEF and
+the standalone constraints flat in OpenSTA, in every mode at every corner
+(``make handoff-timing``, report in ``build/handoff/checks/timing.txt``). It
+fails where the worst setup or hold slack of the block lies more than 0.5 ps
+from the sign-off's recorded figure of that mode and corner, and on any
+figure or report line that is missing or can't be read. Worst slack in ps,
+flat on the views of the hand-off run of 9e69fe9 on the release 1.1 build,
+1f06d82, beside the sign-off's figures of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup flat
+     - Setup sign-off
+     - Hold flat
+     - Hold sign-off
+   * - ``func``
+     - slow (SS)
+     - +3.2
+     - +3.2
+     - +19.2
+     - +19.2
+   * - ``func``
+     - typical (TT)
+     - +254.3
+     - +254.3
+     - +14.1
+     - +14.1
+   * - ``func``
+     - fast (FF)
+     - +384.1
+     - +384.1
+     - +9.2
+     - +9.2
+   * - ``shift``
+     - slow (SS)
+     - +708.7
+     - +708.8
+     - +19.2
+     - +19.2
+   * - ``shift``
+     - typical (TT)
+     - +775.9
+     - +776.3
+     - +14.1
+     - +14.1
+   * - ``shift``
+     - fast (FF)
+     - +814.0
+     - +815.3
+     - +9.2
+     - +9.2
+   * - ``bist``
+     - slow (SS)
+     - +3.2
+     - +3.2
+     - +19.2
+     - +19.2
+   * - ``bist``
+     - typical (TT)
+     - +254.3
+     - +254.3
+     - +14.1
+     - +14.1
+   * - ``bist``
+     - fast (FF)
+     - +384.1
+     - +384.1
+     - +9.2
+     - +9.2
+
+Figures are in ps. ``func`` and ``bist`` match the sign-off at every corner
+to 0.001 ps. In ``shift`` the worst setup path starts at ``scan_in[15]``,
+so its slack rests on the port budget, which the standalone constraints at
+FF count from another register than the sign-off does (1.3 ps later clock
+arrival): the views read setup 1.3 ps tighter than the sign-off there, and
+``make handoff`` fails on that figure. At SS and TT the same path reads 0.1
+ps and 0.3 ps tighter, within the tolerance. This is open (run record Hand-off
+views on the sign-off's parasitics, section Setup in shift at FF).
+
+The flat worst slack covers every path of the block: into registers and
+macros, to outputs, recovery and removal. It equals the sign-off's setup
+and hold figures as long as those are the block's worst, as they are in
+release 1.1.
 
 Pins
 ----
@@ -167,8 +262,9 @@ Clock      SS (ps)   TT (ps)   FF (ps)
 The skew at ``clk``'s registers is 27.8 ps, and the registers on port paths
 lie within 7.1 ps of the mean in ``func`` (10.4 ps in ``shift``). The
 standalone constraints carry the same arrivals measured on the hand-off
-SPEF, which differ from these by 1.1 ps at most (the headers of the
-``func`` files). The level above balances its
+SPEF. On the sign-off's SPEF they differ from these by 0.012 ps at most (the
+headers of the ``func`` files of the hand-off run of 9e69fe9), where the
+layout tool's SPEF of release 1.1 gave up to 1.1 ps. The level above balances its
 clock tree to the block's clock pins with these delays, or times the block
 flat.
 

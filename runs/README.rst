@@ -303,6 +303,16 @@ record Equivalence from reset.
      -
      - 30,335
      - Macro clock arrival in the clock tree
+   * - ho-1
+     - 9e69fe9
+     - hand-off views of release 1.1 on the sign-off's parasitics, timed flat
+     - +3.2
+     - 0
+     - +9.2
+     -
+     -
+     -
+     - Hand-off views on the sign-off's parasitics
 
 ``runs/signoff.csv`` is a generated file. The sign-off command writes it
 when it runs with ``--record`` (as ``make signoff`` runs it), with one row

@@ -98,15 +98,21 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # Standalone constraints of one mode and corner (stem MODE.CORNER), written
 # from the project's constraints on the final netlist and its SPEF, then read
-# on their own; both must give the same worst paths.
+# on their own; both must give the same worst paths. Port budgets count from
+# the reference registers of the sign-off's effective constraints of that
+# mode and corner.
+HANDOFF_SIGNOFF_TIMING ?= $(BUILD)/signoff/timing
+
 $(HANDOFF_NAME).%.sdc: $(HANDOFF_NAME).v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(mode).sdc) scripts/standalone_sdc.tcl \
-  scripts/compare_standalone_sdc.py scripts/view_corners.tcl
+  scripts/compare_standalone_sdc.py scripts/view_corners.tcl $(HANDOFF_SIGNOFF_REPORT)
 	@mkdir -p $(HANDOFF_CHECKS)
 	@echo "handoff: standalone constraints $*, logs in $(HANDOFF_CHECKS)"
 	@set -o pipefail; mode=$(word 1,$(subst ., ,$*)); corner=$(word 2,$(subst ., ,$*)); \
+	signoff_corner=$$(for pair in $(HANDOFF_SIGNOFF_CORNERS); do [ "$${pair%=*}" = $$corner ] && echo $${pair#*=}; done); \
 	export PLATFORM_DIR=$(PLATFORM_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc \
-	  VIEW_NETLIST=$(HANDOFF_NAME).v VIEW_SPEF=$(HANDOFF_NAME).$$corner.spef VIEW_OUT=$@.new VIEW_PATHS=$(HANDOFF_PATHS); \
+	  VIEW_NETLIST=$(HANDOFF_NAME).v VIEW_SPEF=$(HANDOFF_NAME).$$corner.spef VIEW_OUT=$@.new VIEW_PATHS=$(HANDOFF_PATHS) \
+	  VIEW_REFERENCE_SDC=$(HANDOFF_SIGNOFF_TIMING)/$$mode/$$signoff_corner/effective.sdc; \
 	VIEW_STEP=write sta -no_init -exit scripts/standalone_sdc.tcl > $(HANDOFF_CHECKS)/$*.project.log 2>&1 \
 	  && VIEW_STEP=check sta -no_init -exit scripts/standalone_sdc.tcl > $(HANDOFF_CHECKS)/$*.standalone.log 2>&1 \
 	  && python3 scripts/compare_standalone_sdc.py --project $(HANDOFF_CHECKS)/$*.project.log \

@@ -13,13 +13,21 @@
 #   step check: reads the plain SDC with read_sdc, after checking that the
 #     SPEF annotates every net of the netlist that has a load.
 #
+# The project's budgets count from the register nearest each clock's mean
+# arrival. Several registers lie within hundredths of a picosecond of it,
+# and which one is nearest depends on details of the library views, so the
+# write step counts each budget from the register that the sign-off chose in
+# this mode and corner, read from the sign-off's effective constraints
+# (VIEW_REFERENCE_SDC).
+#
 # Both steps then list the worst paths for setup and hold, of the whole
 # block, from its inputs, to its outputs and into each clock, which
 # scripts/compare_standalone_sdc.py compares.
 #
 # Environment: PLATFORM_DIR, VIEW_STEP, VIEW_MODE, VIEW_CORNER, VIEW_SDC (the
 # project's constraints of the mode), VIEW_NETLIST, VIEW_SPEF, VIEW_OUT (the
-# plain SDC), VIEW_PATHS (how many worst paths each report lists).
+# plain SDC), VIEW_PATHS (how many worst paths each report lists) and, for
+# the write step, VIEW_REFERENCE_SDC.
 
 source flow/settings.tcl
 source scripts/view_corners.tcl
@@ -55,6 +63,7 @@ namespace eval standalone {
     proc ::$name {args} [format {
       set frame [info frame -1]
       if {[dict exists $frame file] && [dict get $frame file] eq $::project_sdc} {
+        set args [::standalone::signoff_reference $args]
         lappend ::standalone::recorded [list [dict get $frame file] [dict get $frame line] %1$s $args]
       }
       uplevel 1 [linsert $args 0 ::standalone::original_%1$s]
@@ -77,6 +86,27 @@ namespace eval standalone {
       error "mixed objects in one argument: $types"
     }
     return [lindex $types 0]
+  }
+
+  # The arguments of a budget, with the reference register that the sign-off chose for its clock.
+  proc signoff_reference {arguments} {
+    set at [lsearch -exact $arguments -reference_pin]
+    if {$at < 0} {
+      return $arguments
+    }
+    set clock [lindex $arguments [lsearch -exact $arguments -clock]+1]
+    if {[regexp {_p_Clock$} $clock]} {
+      set clock [get_name $clock]
+    }
+    if {![dict exists $::signoff_references $clock]} {
+      error "the sign-off's constraints give no reference register for $clock"
+    }
+    set name [dict get $::signoff_references $clock]
+    set pins [lmap pin [get_pins -quiet $name] {expr {[get_full_name $pin] eq $name ? $pin : [continue]}}]
+    if {[llength $pins] != 1} {
+      error "the sign-off's reference register $name is not a pin of the netlist"
+    }
+    lreplace $arguments $at+1 $at+1 [lindex $pins 0]
   }
 
   proc same_set {objects all} {
@@ -217,6 +247,29 @@ if {$step eq "check"} {
 
 if {$step ne "write"} {
   error "VIEW_STEP is write or check, not $step"
+}
+
+# REFERENCE REGISTERS
+set signoff_references [dict create]
+set handle [open $::env(VIEW_REFERENCE_SDC)]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+    error "a budget of the sign-off's constraints without its clock: $line"
+  }
+  if {[dict exists $signoff_references $clock] && [dict get $signoff_references $clock] ne $pin} {
+    error "the sign-off's constraints count $clock from two registers"
+  }
+  dict set signoff_references $clock $pin
+}
+close $handle
+if {![dict size $signoff_references]} {
+  error "no reference register in $::env(VIEW_REFERENCE_SDC)"
+}
+dict for {clock pin} $signoff_references {
+  puts "reference $clock: $pin (the sign-off's)"
 }
 
 foreach command $standalone::commands {

@@ -289,7 +289,7 @@ record Equivalence from reset.
      - +2.0
      - 0
      - +10.1
-     - 6 edges
+     - 4 edges
      -
      - 30,851
      - Macro clock arrival in the clock tree
@@ -299,7 +299,7 @@ record Equivalence from reset.
      - -11.3
      - -0.06
      - +10.1
-     - 120 edges
+     - 100 edges
      -
      - 30,335
      - Macro clock arrival in the clock tree

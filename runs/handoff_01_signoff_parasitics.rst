@@ -185,9 +185,28 @@ it.
 
 The slack is 814 ps either way, so nothing at the level above is at stake,
 but the check fails, as it should, until the hand-off and the sign-off
-count the budgets from the same register. Two ways, neither taken here:
-read the same libraries as the sign-off, or have the constraints count
-port budgets from the mean arrival itself rather than from one register.
+count the budgets from the same register.
+
+Commit c0fd947 takes the register from the sign-off. The write step of the
+standalone constraints reads the sign-off's effective constraints of the
+same mode and corner (``build/signoff/timing/MODE/CORNER/effective.sdc``),
+takes the reference register of each clock from its budgets, and counts the
+project's budgets from that register. It fails where a clock has no
+reference register there, has two, or names a pin that the netlist lacks.
+The standalone constraints of ``shift`` at FF, written again on the views
+of run 3, then give the sign-off's figure, and the check passes on them::
+
+   reference clk: u_output.g_slot[0].g_entry[6].entry_q[31]$_DFF_P_/CLK (the sign-off's)
+   standalone constraints shift fast: same worst paths in 12 path sets, slacks within 0.001 ps; setup +815.307 ps, hold +9.175 ps
+   shift  fast FF    setup  +815.307    +815.306    +0.001  scan_in[15] -> u_tap.tdo$_SDFF_NP0_/SI
+   handoff timing: PASS, 2 worst slacks of 1 modes and corners (pairs) within 0.5 ps of the sign-off's figures
+
+Only ``shift`` at FF was written again. The other eight modes and corners
+already matched, and whether their registers are the sign-off's was not
+checked on the views of run 3. The other way out, the constraints counting
+port budgets from the mean arrival itself, was not taken: the helper that
+gives the mean as a number needs one corner named, and the layout stages
+read the constraints with several corners loaded.
 
 Flat timing against the sign-off
 --------------------------------

@@ -161,7 +161,7 @@ Setup in shift at FF
 The worst setup path in ``shift`` runs from ``scan_in[15]`` into the TAP's
 ``tdo`` flop, so its slack rests on the port budget. The project's
 constraints count each clock's budgets from the clock arrival at one
-register, the one nearest the mean arrival (the helper of the sign-off
+register, the one nearest the mean arrival (the procedure of the sign-off
 install that the constraints source), and take that register's late arrival
 for the maximum delay. At FF in ``shift`` the hand-off's session picks
 ``u_sequencer_1.u_cdf_store.b_copy_word[9]$_DFFE_PP_`` for ``clk``; the
@@ -172,7 +172,7 @@ under the standalone constraints of ``shift``), the late arrival at the
 sign-off's register is 176.881 ps and at the hand-off's 178.147 ps: 1.266
 ps apart, the whole gap.
 
-The helper ranks the registers by the midpoint of early and late arrival.
+The procedure ranks the registers by the midpoint of early and late arrival.
 In that session the hand-off's register has its midpoint at 165.238 ps and
 the sign-off's at 165.233 ps; the mean is 165.239 ps there and 165.234 ps
 in the sign-off's figures. A shift of 0.005 ps in the mean thus picks
@@ -204,7 +204,7 @@ of run 3, then give the sign-off's figure, and the check passes on them::
 Only ``shift`` at FF was written again. The other eight modes and corners
 already matched, and whether their registers are the sign-off's was not
 checked on the views of run 3. The other way out, the constraints counting
-port budgets from the mean arrival itself, was not taken: the helper that
+port budgets from the mean arrival itself, was not taken: the procedure that
 gives the mean as a number needs one corner named, and the layout stages
 read the constraints with several corners loaded.
 

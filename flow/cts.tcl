@@ -164,14 +164,12 @@ foreach {iterm net} $macro_clocks {
 # the arrival that balances them lies halfway between the two slacks. For
 # each macro on the loop, twice round, the points of the tree within reach
 # whose arrival comes nearest that target are tried in turn, with the buffer
-# at the pin and beside the point. The trial kept is the one that leaves the
-# worst half of all loop macros best, then the macro's own worse half up to
-# zero, then the arrival nearest the first feed, since each picosecond that
-# a macro clock moves away from the registers' is paid for in hold buffers.
-# A macro with a tenth of the period in hand on both halves is not on the
-# loop and keeps its first feed. Paths between macros are left out, since
-# they launch and capture at the same pin. Timing is read at the first
-# scene, which is the functional mode at SS.
+# at the pin and beside the point. The trial kept is the one that leaves the worst half of
+# all loop macros best, then the macro's own worse half. A macro with a
+# tenth of the period in hand on both halves is not on the loop and keeps
+# its first feed. Paths between macros are left out, since they launch and
+# capture at the same pin. Timing is read at the first scene, which is the
+# functional mode at SS.
 set register_cells {}
 foreach cell [all_registers -cells] {
   if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
@@ -226,10 +224,6 @@ foreach {iterm buffer net location} $macro_buffers {
   }
 }
 puts "Macros on the state loop: $loop_macros"
-set first_arrival [dict create]
-foreach name $loop_macros {
-  dict set first_arrival $name [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]
-}
 
 set reach [expr {round($macro_clock_reach * $dbu)}]
 set balance {}
@@ -281,16 +275,14 @@ foreach {iterm buffer net location} [concat $macro_buffers $macro_buffers] {
     feed_macro $buffer $tree_net $place
     set worst [loop_worst $loop_macros]
     lassign [loop_halves $name] address_now read_now
-    set own [expr {min($address_now, $read_now, 0.0)}]
-    set arrival_now [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]
-    set shift [expr {abs($arrival_now - [dict get $first_arrival $name])}]
+    set own [expr {min($address_now, $read_now)}]
     if {$best eq "" || $worst > [lindex $best 0] + 0.5
-        || ($worst > [lindex $best 0] - 0.5 && $own > [lindex $best 1] + 0.5)
-        || ($worst > [lindex $best 0] - 0.5 && $own > [lindex $best 1] - 0.5 && $shift < [lindex $best 2])} {
-      set best [list $worst $own $shift $tree_net $place $address_now $read_now $arrival_now]
+        || ($worst > [lindex $best 0] - 0.5 && $own > [lindex $best 1] + 0.5)} {
+      set best [list $worst $own $tree_net $place $address_now $read_now \
+        [get_property [get_pins $name/$macro_clock_pin] arrival_max_rise]]
     }
   }
-  lassign $best worst own shift best_net best_place address_now read_now arrival_now
+  lassign $best worst own best_net best_place address_now read_now arrival_now
   feed_macro $buffer $best_net $best_place
   lappend balance [format "%-18s %7.1f %7.1f %7.1f %7.1f | %7.1f %7.1f %7.1f %7.1f  %s" $name $arrival $address_slack \
     $read_slack $target $arrival_now $address_now $read_now $worst [$best_net getName]]

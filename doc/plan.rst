@@ -545,8 +545,8 @@ On the placed design of 013c721 a feed at the registers' depth arrives at
 about 311 to 318 ps at SS. The stage kept the mode banks at 289 and 296 ps
 and the stage-1 copies at 292 and 315 ps, where the read-data half is the
 worse one by 2 to 21 ps, because no point within reach arrives earlier. The
-stage-2 banks went to 367 and 369 ps, the nearest points that meet their
-address half. The worst half of the loop before repair went from -119.9 ps
+stage-2 banks went to 402 and 416 ps, which leaves their address half
++58 and +76 ps and their read-data half over 200 ps. The worst half of the loop before repair went from -119.9 ps
 (a stage-1 copy fed 120 ps early) to -37.5 ps.
 
 Clock gating uses ICG cells behind ``ed_clock_gate``:

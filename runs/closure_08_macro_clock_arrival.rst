@@ -38,9 +38,7 @@ Results
 -------
 
 Placed design of 013c721, clock tree stage, layout tool's estimate at SS
-before repair (figures in ps). The stage-2 banks moved less in the final
-rule (d83e248) than in this run, 57 ps from their first feed instead of
-104 ps.
+before repair (figures in ps).
 
 .. list-table::
    :header-rows: 1
@@ -191,12 +189,23 @@ For comparison, the release 1.1 flow on its own netlist reached -17.7 ps
 after detailed routing and needed the named skew in the ECO to pass
 (record Setup at SS after the stream change).
 
+A rule tried and dropped
+------------------------
+
+Commit d83e248 made a macro prefer the arrival nearest its first feed
+once its own halves were met, so that the stage-2 banks moved 57 ps from
+the registers' depth instead of 104 ps and took about 570 fewer hold
+buffers. On the same placed design the routed result had +7.2 ps of setup
+at SS on the sign-off's parasitics before the ECO, against +13.0 ps, and
+the ECO found no repair for its three endpoints under its 10 ps margin. The
+rule was taken back (cff4461); the flow's rule is that of 6e78a39.
+
 Not run
 -------
 
-* The final rule (d83e248) was taken through global route only; the routed
-  figures above are those of 6e78a39, which moved the stage-2 banks
-  further.
+* Only one placed design (013c721) was taken through these rules, so how
+  much of the 6 ps between the two rules is the rule and how much the
+  draw of the routed layout is not known.
 * The thread count was eight in every run. Hold at the stage-2 banks'
   address and write data is repaired with buffers, and their number was
   not separated from the rest of the hold repair.

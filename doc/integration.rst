@@ -88,14 +88,17 @@ Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The project's constraints measure the clock trees when they are read, so
-they need the signed-off netlist and a helper of the sign-off install. The
+they need the signed-off netlist and a procedure of the sign-off install. The
 hand-off constraints are plain SDC, one file for each mode and corner,
 which source nothing and search nothing:
 
-* The port budgets of the project count from the mean clock arrival at the
-  block's registers. In the plain files that arrival is a number, measured
-  on the final tree at the file's corner, added to each input delay and
-  taken from each output delay. Each file's header gives the arrivals.
+* The port budgets of the project count from the clock arrival at the
+  register nearest the mean arrival at the block's registers. In the plain
+  files that arrival is a number, measured on the final tree at the file's
+  corner, added to each input delay and taken from each output delay. The
+  register is the one that the sign-off chose in that mode and corner,
+  since several lie within hundredths of a picosecond of the mean. Each
+  file's header gives the arrivals.
 * The BIST select register and the scan flops' SE pins are named pin by
   pin, in place of the searches.
 * A bound set with ``-ignore_clock_latency`` counts a budget without the
@@ -190,12 +193,15 @@ flat on the views of the hand-off run of 9e69fe9 on the release 1.1 build,
 
 Figures are in ps. ``func`` and ``bist`` match the sign-off at every corner
 to 0.001 ps. In ``shift`` the worst setup path starts at ``scan_in[15]``,
-so its slack rests on the port budget, which the standalone constraints at
-FF count from another register than the sign-off does (1.3 ps later clock
-arrival): the views read setup 1.3 ps tighter than the sign-off there, and
-``make handoff`` fails on that figure. At SS and TT the same path reads 0.1
-ps and 0.3 ps tighter, within the tolerance. This is open (run record Hand-off
-views on the sign-off's parasitics, section Setup in shift at FF).
+so its slack rests on the port budget. In that run the standalone
+constraints at FF counted it from another register than the sign-off did
+(1.3 ps later clock arrival), so the views read setup 1.3 ps tighter than
+the sign-off and ``make handoff`` failed on that figure. The constraints now
+count from the sign-off's register (c0fd947), and written again, the file
+of ``shift`` at FF gives +815.307 ps against the sign-off's +815.306 ps
+(run record Hand-off views on the sign-off's parasitics, section Setup in
+shift at FF). The other eight files were not written again on these
+views.
 
 The flat worst slack covers every path of the block: into registers and
 macros, to outputs, recovery and removal. It equals the sign-off's setup

@@ -197,7 +197,9 @@ once its own halves were met, so that the stage-2 banks moved 57 ps from
 the registers' depth instead of 104 ps and took about 570 fewer hold
 buffers. On the same placed design the routed result had +7.2 ps of setup
 at SS on the sign-off's parasitics before the ECO, against +13.0 ps, and
-the ECO found no repair for its three endpoints under its 10 ps margin. The
+the ECO found no repair for its three endpoints under its 10 ps margin.
+The sign-off's slack check after the ECO gave +7.2 ps setup and +9.4 ps
+hold (66 of 66 items passed). The
 rule was taken back (cff4461); the flow's rule is that of 6e78a39.
 
 Not run

@@ -36,6 +36,33 @@ Release 1.1 attempt). Release 1.1 differs from it in the ECO stage's
 useful skew at four macro clock pins, the bench's twelve runs, and
 documents.
 
+## Main after release 1.1
+
+Main carries the changes for release 1.2, which has not been built as a
+release yet:
+
+* The clock tree stage feeds each loop macro from the point of the tree
+  that balances the two halves of its state loop, found by timing queries
+  (plan, section Clock tree; run record Macro clock arrival in the clock
+  tree). The ECO names no instance and repairs by its own rules.
+* Each reset synchronizer's test-mode bypass is an inverter and an AND-OR
+  cell of the kit instantiated in the RTL (review row T2, run record The
+  reset bypass from kit cells), and the floorplan stage edits no netlist.
+* The hand-off SPEF of each corner is the sign-off's own extraction, the
+  Liberty views are written from it, and `make handoff` times the views
+  flat in every mode and corner and fails where a worst slack lies more
+  than 0.5 ps from the sign-off's figure (run record Hand-off views on the
+  sign-off's parasitics).
+* Every layout stage pins eight threads, and the make defaults are eight,
+  so `make signoff` with no arguments is the release build. Release 1.1's
+  stages had pinned four threads whatever the make call asked.
+* The state loop's move at 00e7b81 was traced to the spread between
+  syntheses of the flat netlist; no synthesis setting that was tried kept
+  the loop, so the synthesis script is unchanged (run record Synthesis and
+  the state loop).
+
+REHEARSAL_PARAGRAPH
+
 The figures below come from the release run of 1f06d82 unless a row names
 another run. The RTL changed after its freeze at d6e6b37 only at 00e7b81,
 for the broken streams of review row T1 (run record Streams that break the
@@ -91,26 +118,22 @@ attempt and Release 1.1.
 
 Open:
 
-* `make signoff` with no arguments runs the layout at four threads; it was
-  not run for release 1.1, and its layout can differ from the release's
-  eight-thread one, on which the ECO's hand-set skew was judged.
-* The hand-off SPEF comes from the layout tool's extraction, which reads the
-  worst setup path 6.4 ps worse than the sign-off's extraction of the same
-  layout. A level above that times the block flat with the hand-off netlist
-  and SPEF sees setup at SS miss by 3.2 ps in func and 1.2 ps in bist,
-  where the sign-off passes with +3.2 ps. The hand-off SPEF should be the
-  sign-off's own; the standalone constraints hold for that netlist only.
-* The setup margin at SS is 3.2 ps, a third of release 1.0's, and it rests
-  on useful skew set by hand for four macros from one layout
-  (``eco_macro_clock_faster`` and ``eco_macro_clock_delay`` in the route
-  settings). Any change that moves the layout needs them checked again. The
-  cause is that the clock tree stage feeds each macro's clock from the
-  nearest leaf, so ``u_cdf_s1_1`` is clocked 108 ps before the other
-  macros. Choosing the feed by arrival is open (run record Setup at SS after
-  the stream change).
-* The repairs' area per period of 20 (11255ad) improved the clock tree
-  stage but left routing 3 ps worse. It stays in the flow because the ECO's
-  skew was set on its layout.
+* Release 1.1 itself keeps the open points that main closes (section Main
+  after release 1.1). Its hand-off SPEF is the layout tool's extraction,
+  which reads the worst setup path 6.4 ps worse than the sign-off's, so
+  the flat timing of its views misses setup at SS by 3.2 ps in func and
+  1.2 ps in bist. Its setup margin of 3.2 ps rests on useful skew set by
+  hand at four macro clock pins. Its netlist carries a floorplan-stage edit
+  of the APB reset bypass. Its layout ran at four threads, since the stages
+  set their own count, and not at the eight that its make call named.
+* Main's figures come from development runs and the rehearsal named above,
+  not from a release. Release 1.2 (`make signoff`, `make handoff` and
+  `signoff run signoff/skopelos_ed.toml --release` from one clean checkout)
+  is still to be run.
+* The state loop's placed slack moves by up to 16 ps between syntheses of
+  the flat netlist, with any change to the RTL text (run record Synthesis
+  and the state loop). The clock tree stage balances each build's loop, but
+  the margin left after routing follows the draw.
 * Survivors 2, 17, 28 and, in the control draw, 108 change logic that no
   legal stream reaches (run records Mutant draw on the bench, second and
   third round). Survivor 28 is a compare in the context model (``dr ==
@@ -131,10 +154,6 @@ Open:
   that a slot waits while a tile without ``tlast`` gets no further beat
   (run record Streams that break the rules). The status run through the TAP
   meets every transfer and capture phase but not every pair of them.
-* Synthesis builds the APB reset synchronizer's bypass with a redundant
-  consensus term of the raw reset, which the floorplan stage removes
-  (run record Crossings: the APB reset bypass and a lockup latch on a synchronizer). The equivalence check covers the
-  edit, but the netlist that synthesis writes still carries the term.
 * The static drop is the block's own. The level above must add nothing
   between its bumps and the block's M9 straps, and must place the block
   on its bump grid as the integration notes say (section Power).

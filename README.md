@@ -61,7 +61,11 @@ release yet:
   the loop, so the synthesis script is unchanged (run record Synthesis and
   the state loop).
 
-REHEARSAL_PARAGRAPH
+On the routed design of 013c721, whose netlist and flow main keeps, the
+sign-off's extraction and slack check after the ECO gave setup +13.8 ps at
+SS in func and bist and hold +9.7 ps at FF (run record Macro clock arrival
+in the clock tree). The rest of the sign-off has not judged main's layout
+yet.
 
 The figures below come from the release run of 1f06d82 unless a row names
 another run. The RTL changed after its freeze at d6e6b37 only at 00e7b81,

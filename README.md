@@ -183,7 +183,9 @@ early sign-off check on the placed DEF, and the check that the committed
 bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
-that passed and failed, and takes 20 to 25 minutes (20 minutes in a clean-clone run of d77867d with an empty environment, on the machine of release 1.1, and 25 minutes for 1f06d82 beside the release's layout; the commits after d77867d change only documents).
+that passed and failed, and takes 20 to 25 minutes (24 minutes in a
+clean-clone run of aadd271 with only PATH and an empty HOME set, beside a
+layout run and a sign-off extraction; 20 minutes for d77867d alone).
 
 | Target | What it does |
 |---|---|

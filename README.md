@@ -200,16 +200,14 @@ layout run and a sign-off extraction; 20 minutes for d77867d alone).
 | `make layout-picture` | the picture above, from the final DEF |
 | `make signoff` | everything from the sources to GDS, the sign-off's extraction and the ECO, the project's checks on the final design, then the sign-off command |
 
-`make signoff` takes three and a half to four hours and up to 36 GB. For
-release 1.1 it took 3 hours 25 minutes with `PNR_THREADS=8
-ROUTE_THREADS=8` and the default eight sign-off jobs: layout 49 minutes,
-the sign-off's extraction 35, the ECO 8, the project's checks 24 and the
-sign-off command 88 (run record Release 1.1). At the default of four
-layout threads the layout takes longer (55 minutes for 354a079, whose
-repairs spent less area), and the layout differs from release 1.1's, so
-the ECO's hand-set skew would need to be checked again. `make handoff`
+`make signoff` takes about three and a half hours and up to 36 GB. The
+layout stages pin eight threads, whatever the make call asks, and the
+sign-off runs eight jobs. For release 1.1 it took 3 hours 25 minutes: layout
+49 minutes, the sign-off's extraction 35, the ECO 8, the project's checks 24
+and the sign-off command 88 (run record Release 1.1). `make handoff`
 then takes about 40 minutes at five jobs alone (64 minutes at three jobs
-beside a sign-off run) and writes every view into `build/handoff`; the
+beside a sign-off run for release 1.1, before it gained the flat timing
+check) and writes every view into `build/handoff`; the
 integration notes (section Hand-off views) list them and the tool that
 reads each one back. `signoff run signoff/skopelos_ed.toml --release`
 judges the release bars on the same build.

@@ -313,8 +313,18 @@ record Equivalence from reset.
      -
      -
      - Hand-off views on the sign-off's parasitics
+   * - rel-6
+     - d559e24
+     - whole sign-off, hand-off, release
+     - +13.8
+     - 0
+     - +9.7
+     -
+     - 0
+     - 30,857
+     - Release 1.2
 
 ``runs/signoff.csv`` is a generated file. The sign-off command writes it
 when it runs with ``--record`` (as ``make signoff`` runs it), with one row
 for each recorded figure. The copy here was written by the sign-off of
-release 1.1 (run rel-5) and is committed unchanged.
+release 1.2 (run rel-6) and is committed unchanged.

@@ -14,9 +14,9 @@ interface. How the engine meets it, with the floorplan, clock tree and power
 grid, is in the Skopelos-ED plan. BIST programming is described in the
 Skopelos-ED BIST programming note.
 
-Figures in this note come from release 1.1, commit 1f06d82 (run record
-Release 1.1), unless a row names another run. Release 1.1 is signed off
-(SIGNOFF PASS). Timing, power and drop figures that pass through the macros
+Figures in this note come from release 1.2, commit d559e24 (run record
+Release 1.2), unless a row names another run. Release 1.2 is signed off
+(SIGNOFF PASS) and passes the release bars. Timing, power and drop figures that pass through the macros
 rest on their typical-only views and are estimates.
 
 Hand-off views
@@ -77,12 +77,12 @@ design at that corner (SS, TT, FF), and each Liberty view is written from
 it, so the views time the block on the parasitics that the sign-off judged.
 The kit's extraction rules hold one process model, so the three SPEF files
 carry the same parasitics. Their corners differ only in the cell views that
-the timer reads with them. The views of release 1.1 itself carry the layout
-tool's own extraction instead, which reads the worst setup path 6.4 ps worse
-than the sign-off's: flat, they miss setup at SS by 3.2 ps in ``func`` and
-1.2 ps in ``bist``, where the sign-off passes with +3.2 ps (run record
-Hand-off views on the sign-off's parasitics). Views built from the present
-hand-off rules (section Flat timing) carry the sign-off's extraction.
+the timer reads with them. The views of the earlier release 1.1 carried
+the layout tool's own extraction instead, which read the worst setup path
+6.4 ps worse than the sign-off's: flat, they missed setup at SS by 3.2 ps in
+``func`` and 1.2 ps in ``bist``, where the sign-off passed with +3.2 ps (run
+record Hand-off views on the sign-off's parasitics). The views of release
+1.2 carry the sign-off's extraction (section Flat timing).
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -124,8 +124,8 @@ the standalone constraints flat in OpenSTA, in every mode at every corner
 fails where the worst setup or hold slack of the block lies more than 0.5 ps
 from the sign-off's recorded figure of that mode and corner, and on any
 figure or report line that is missing or can't be read. Worst slack in ps,
-flat on the views of the hand-off run of 9e69fe9 on the release 1.1 build,
-1f06d82, beside the sign-off's figures of release 1.1:
+flat on the views of release 1.2 (``make handoff`` on the build of
+d559e24), beside the sign-off's figures of the same build:
 
 .. list-table::
    :header-rows: 1
@@ -138,75 +138,80 @@ flat on the views of the hand-off run of 9e69fe9 on the release 1.1 build,
      - Hold sign-off
    * - ``func``
      - slow (SS)
-     - +3.2
-     - +3.2
-     - +19.2
-     - +19.2
+     - +13.8
+     - +13.8
+     - +25.8
+     - +25.8
    * - ``func``
      - typical (TT)
-     - +254.3
-     - +254.3
-     - +14.1
-     - +14.1
+     - +256.9
+     - +256.9
+     - +16.1
+     - +16.1
    * - ``func``
      - fast (FF)
-     - +384.1
-     - +384.1
-     - +9.2
-     - +9.2
+     - +375.6
+     - +375.6
+     - +9.7
+     - +9.7
    * - ``shift``
      - slow (SS)
-     - +708.7
-     - +708.8
-     - +19.2
-     - +19.2
+     - +678.4
+     - +678.4
+     - +25.8
+     - +25.8
    * - ``shift``
      - typical (TT)
-     - +775.9
-     - +776.3
-     - +14.1
-     - +14.1
+     - +753.9
+     - +753.9
+     - +16.1
+     - +16.1
    * - ``shift``
      - fast (FF)
-     - +814.0
-     - +815.3
-     - +9.2
-     - +9.2
+     - +798.1
+     - +798.1
+     - +9.7
+     - +9.7
    * - ``bist``
      - slow (SS)
-     - +3.2
-     - +3.2
-     - +19.2
-     - +19.2
+     - +13.8
+     - +13.8
+     - +25.8
+     - +25.8
    * - ``bist``
      - typical (TT)
-     - +254.3
-     - +254.3
-     - +14.1
-     - +14.1
+     - +256.9
+     - +256.9
+     - +16.1
+     - +16.1
    * - ``bist``
      - fast (FF)
-     - +384.1
-     - +384.1
-     - +9.2
-     - +9.2
+     - +375.6
+     - +375.6
+     - +9.7
+     - +9.7
 
-Figures are in ps. ``func`` and ``bist`` match the sign-off at every corner
-to 0.001 ps. In ``shift`` the worst setup path starts at ``scan_in[15]``,
-so its slack rests on the port budget. In that run the standalone
-constraints at FF counted it from another register than the sign-off did
-(1.3 ps later clock arrival), so the views read setup 1.3 ps tighter than
-the sign-off and ``make handoff`` failed on that figure. The constraints now
-count from the sign-off's register (c0fd947), and written again, the file
-of ``shift`` at FF gives +815.307 ps against the sign-off's +815.306 ps
-(run record Hand-off views on the sign-off's parasitics, section Setup in
-shift at FF). The other eight files were not written again on these
-views.
+All 18 figures lie within 0.001 ps of the sign-off's, on the worst paths
+that the sign-off's report names (``build/handoff/checks/timing.txt``). The
+largest difference is in ``shift`` at SS, +678.408 ps flat against +678.407
+ps. The worst setup path
+at SS runs inside the syntax sequencer of tile slot 0, and the worst hold
+path at FF from input ``paddr[3]`` into the APB register file, so the hold
+figure at FF rests on that port's budget.
+
+The check was seen to fail on a bad input: on the views of the release 1.1
+build with the layout tool's SPEF in place of the sign-off's, all 18
+figures lay more than 0.5 ps from the sign-off's, and the check failed (run
+record Hand-off views on the sign-off's parasitics). On the release 1.1
+build with the sign-off's SPEF, the standalone constraints of ``shift`` at
+FF first counted the port budget from another register than the sign-off
+did and read setup 1.3 ps tighter, and the check failed on that figure too;
+they now count from the sign-off's register (c0fd947).
 
 The flat worst slack covers every path of the block: into registers and
 macros, to outputs, recovery and removal. It equals the sign-off's setup
 and hold figures as long as those are the block's worst, as they are in
-release 1.1.
+release 1.2.
 
 Pins
 ----
@@ -260,17 +265,17 @@ mean of the rising-edge registers, from the sign-off's clocks check in mode
 =========  ========  ========  ========
 Clock      SS (ps)   TT (ps)   FF (ps)
 =========  ========  ========  ========
-``clk``    268.5     202.5     165.2
-``pclk``   74.3      55.0      44.1
-``tck``    117.5     85.0      66.9
+``clk``    265.2     200.0     163.3
+``pclk``   90.8      67.2      53.8
+``tck``    103.4     74.9      59.1
 =========  ========  ========  ========
 
-The skew at ``clk``'s registers is 27.8 ps, and the registers on port paths
-lie within 7.1 ps of the mean in ``func`` (10.4 ps in ``shift``). The
+The skew at ``clk``'s registers is 33.2 ps, and the registers on port paths
+lie within 17.4 ps of the mean in ``func`` and ``shift``. The
 standalone constraints carry the same arrivals measured on the hand-off
-SPEF. On the sign-off's SPEF they differ from these by 0.012 ps at most (the
-headers of the ``func`` files of the hand-off run of 9e69fe9), where the
-layout tool's SPEF of release 1.1 gave up to 1.1 ps. The level above balances its
+SPEF. On the sign-off's SPEF of release 1.2 they differ from these by
+0.019 ps at most (the headers of the ``func`` files), where the layout
+tool's SPEF of release 1.1 gave up to 1.1 ps. The level above balances its
 clock tree to the block's clock pins with these delays, or times the block
 flat.
 
@@ -439,7 +444,7 @@ other ``tck`` flops follow it. That flop captures its bit at the falling
 edge of the same period in which ``scan_in`` changed, so this chain moves a
 bit from ``scan_in`` to ``scan_out`` in one rising edge fewer than its flop
 count. It is the chain whose position 0 has the edge ``fall`` in the chain
-definition (chain 15 in release 1.1, 1,149 flops and 1,148 edges).
+definition (chain 14 in release 1.2, 1,148 flops and 1,147 edges).
 
 BIST hookup
 -----------

@@ -9,50 +9,46 @@ coefficients leave on a 64-bit valid/ready stream, and an APB register file
 and an IEEE 1149.1 TAP start the March-test BIST of its ten SRAM macros. The
 block is hardened flat in ASAP7 with 16 scan chains.
 
-![Routed layout of release 1.1 (1f06d82)](doc/layout.png)
+![Routed layout of release 1.2 (d559e24)](doc/layout.png)
 
-**Release 1.1 is commit 1f06d82: SIGNOFF PASS, and the release bars
+**Release 1.2 is commit d559e24: SIGNOFF PASS, and the release bars
 (`--release`) pass.** Releases are named by their commit, and a tag can stand
 beside one.
 
-One clean checkout of 1f06d82 in the project's folder, with `build` a link
-to an empty folder, ran three steps (run record Release 1.1):
+One clean checkout of d559e24 in the project's folder, with `build` a link
+to an empty folder, ran three steps (run record Release 1.2):
 
-1. `make signoff PNR_THREADS=8 ROUTE_THREADS=8` in 3 hours 25 minutes:
-   SIGNOFF PASS, 28 checks passed and 6 not applicable. The mutant draw
-   caught 27 of 30 (26 needed) and 19 of 20 in the control draw.
-2. `make handoff HANDOFF_JOBS=3` in 64 minutes: 20 views, each read back.
-   It ran beside the project's checks and the sign-off command of step 1,
-   on the final database that step 1 had written, to fit the day.
-3. `signoff run signoff/skopelos_ed.toml --release -j 8` in 98 minutes,
-   after both: SIGNOFF PASS, 29 checks passed and 5 not applicable.
+1. `make signoff`, with no arguments, in 2 hours 36 minutes: SIGNOFF PASS,
+   28 checks passed and 6 not applicable. The mutant draw caught 27 of 30
+   (26 needed) and 20 of 20 in the control draw, where the sign-off set
+   mutant 108 aside by its own rule, without a proof.
+2. `make handoff HANDOFF_JOBS=3` in 69 minutes: 20 views, each read back, and the
+   flat timing of the views within 0.5 ps of the sign-off's figures in
+   every mode and corner.
+3. `signoff run signoff/skopelos_ed.toml --release -j 8` in 80 minutes:
+   SIGNOFF PASS, 29 checks passed and 5 not applicable. Its control draw
+   counts mutant 108 as a survivor: 19 of 20 (14 needed).
 
-Earlier releases: **release 1.0, 354a079**, SIGNOFF OPEN, with every check
-passed but the mutant draw (25 of 30 against 26; run record Release 1.0).
-Its RTL stops a tile slot for good on some broken streams, which release
-1.1 no longer does. **The release 1.1 attempt at 11255ad** failed setup at
-SS by 6.8 ps and the bench's run count, and was not released (run record
-Release 1.1 attempt). Release 1.1 differs from it in the ECO stage's
-useful skew at four macro clock pins, the bench's twelve runs, and
-documents.
+Steps 2 and 3 ran side by side, both after step 1 had ended, on the build
+that step 1 had written; neither writes a file that the other reads.
 
-## Main after release 1.1
-
-Main carries the changes for release 1.2, which has not been built as a
-release yet:
+Release 1.2 differs from release 1.1 in these points:
 
 * The clock tree stage feeds each loop macro from the point of the tree
   that balances the two halves of its state loop, found by timing queries
   (plan, section Clock tree; run record Macro clock arrival in the clock
-  tree). The ECO names no instance and repairs by its own rules.
+  tree). The ECO names no instance and repairs by its own rules. Setup at
+  SS rose from +3.2 to +13.8 ps, and the worst path left the state loop.
 * Each reset synchronizer's test-mode bypass is an inverter and an AND-OR
   cell of the kit instantiated in the RTL (review row T2, run record The
-  reset bypass from kit cells), and the floorplan stage edits no netlist.
+  reset bypass from kit cells), and the floorplan stage edits no netlist:
+  equivalence, crossings and the four-state reset checks judge the netlist
+  that synthesis writes.
 * The hand-off SPEF of each corner is the sign-off's own extraction, the
-  Liberty views are written from it, and `make handoff` times the views
-  flat in every mode and corner and fails where a worst slack lies more
-  than 0.5 ps from the sign-off's figure (run record Hand-off views on the
-  sign-off's parasitics).
+  Liberty views are written from it one corner a session, and `make
+  handoff` times the views flat in every mode and corner and fails where a
+  worst slack lies more than 0.5 ps from the sign-off's figure (run record
+  Hand-off views on the sign-off's parasitics).
 * Every layout stage pins eight threads, and the make defaults are eight,
   so `make signoff` with no arguments is the release build. Release 1.1's
   stages had pinned four threads whatever the make call asked.
@@ -61,16 +57,19 @@ release yet:
   the loop, so the synthesis script is unchanged (run record Synthesis and
   the state loop).
 
-On the routed design of 013c721, whose netlist and flow main keeps, the
-sign-off's extraction and slack check after the ECO gave setup +13.8 ps at
-SS in func and bist and hold +9.7 ps at FF (run record Macro clock arrival
-in the clock tree). The rest of the sign-off has not judged main's layout
-yet.
+Earlier releases: **release 1.1, 1f06d82**, SIGNOFF PASS with `--release`,
+whose open points release 1.2 closes (run record Release 1.1); **release
+1.0, 354a079**, SIGNOFF OPEN, with every check passed but the mutant draw
+(25 of 30 against 26; run record Release 1.0). Its RTL stops a tile slot
+for good on some broken streams, which later releases no longer do. **The
+release 1.1 attempt at 11255ad** failed setup at SS by 6.8 ps and the
+bench's run count, and was not released (run record Release 1.1 attempt).
 
-The figures below come from the release run of 1f06d82 unless a row names
-another run. The RTL changed after its freeze at d6e6b37 only at 00e7b81,
-for the broken streams of review row T1 (run record Streams that break the
-rules).
+The figures below come from the run of release 1.2 unless a row names
+another run. The RTL changed after its freeze at d6e6b37 at 00e7b81, for
+the broken streams of review row T1 (run record Streams that break the
+rules), and at 47fa0d4, for the reset bypass of review row T2 (run record
+The reset bypass from kit cells).
 
 Timing, power and IR figures that involve the macros rest on their
 typical-only views (timing derated by 10%), so they are estimates.
@@ -79,27 +78,27 @@ typical-only views (timing derated by 10%), so they are estimates.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 35 ps uncertainty, 5% OCV | WNS +3.2 ps in func and bist (mode bank ``u_mode_1`` into stage 1 of the range decoder); shift +708.8 ps | release 1.1 | met |
-| Setup at TT and FF | | func and bist +254.3 ps at TT, +384.1 ps at FF; shift +776.3 and +815.3 ps | release 1.1 | met |
-| Hold, every mode | 8 ps uncertainty | +19.2 ps at SS, +14.1 ps at TT, +9.2 ps at FF in func, shift and bist | release 1.1 | met |
-| Scan shift at 100 MHz, BIST at 800 MHz | met in every mode | shift +708.8 ps; bist +3.2 ps, as func | release 1.1 | met |
-| Throughput, dense coefficients in both tiles | at least 1.5 symbols a cycle | 1.512 (4x4 to 32x32); 1.226 with 4x4 blocks only; 1.138 with 64-point blocks | release 1.1, bench | met for the workload, open for the other two |
-| Size | the size check allows 1.5 x the setting of 100,000 cells; planned at about 111,000 | 112,345 cells in the size check, 113,163 from synthesis | release 1.1 | met |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns, 35 ps uncertainty, 5% OCV | WNS +13.8 ps in func and bist (inside the syntax sequencer of tile slot 0, ``chain_q[1]`` to ``chain_q[32]``); shift +678.4 ps | release 1.2 | met |
+| Setup at TT and FF | | func and bist +256.9 ps at TT, +375.6 ps at FF; shift +753.9 and +798.1 ps | release 1.2 | met |
+| Hold, every mode | 8 ps uncertainty | +25.8 ps at SS, +16.1 ps at TT, +9.7 ps at FF in func, shift and bist | release 1.2 | met |
+| Scan shift at 100 MHz, BIST at 800 MHz | met in every mode | shift +678.4 ps; bist +13.8 ps, as func | release 1.2 | met |
+| Throughput, dense coefficients in both tiles | at least 1.5 symbols a cycle | 1.512 (4x4 to 32x32); 1.226 with 4x4 blocks only; 1.138 with 64-point blocks | release 1.2, bench | met for the workload, open for the other two |
+| Size | the size check allows 1.5 x the setting of 100,000 cells; planned at about 111,000 | 114,931 cells in the size check, 115,619 from synthesis | release 1.2 | met |
 | Outline | 3:2, die at most 56,250 um2 | die 290.41 x 193.59 um (56,221 um2), core 283.93 x 189.27 um | floorplan check, final DEF | met |
-| Utilization | 56% | 56.7% (cells, taps and macros over the core) | floorplan check, final DEF | met |
+| Utilization | 56% | 57.4% (cells, taps and macros over the core) | floorplan check, final DEF | met |
 | Signal layers | M1 to M7, M8 and M9 power only | met | floorplan check, sign-off routing | met |
-| SLVT share | at most 32% of cells | 20.0% | `make verify-vt`, final DEF | met |
-| Static IR drop | 3% at 1.25 x the larger case, so 2.4% at the workload | VDD 1.27% at ``u_line0_1``, VSS 1.29% at ``u_line0_0`` (24 bumps, 6 x 4) | release 1.1 | met |
-| Power at the workload | | 75.5 mW, all ten macros at 3 mW (typical corner, estimate) | release 1.1 | |
-| BIST power against the workload | workload is the larger case | 0.80 x the workload (estimate) | `make verify-bist-power`, release 1.1 | met |
-| Scan chains | 16, within 2% of each other | 1,148 to 1,149 flops (0.09%), 5 lockup latches | floorplan check, scan shift simulation | met |
-| Scan wiring | under 10% of signal wire | 2.7% | `make verify-scan-wire`, final DEF | met |
-| BIST on the final netlist through the TAP and APB | all ten macros, within 20,000 cycles, passing | 11,264 cycles through each, pass; a planted fault is found at its macro and address (macro 9, address 17, through both) | `make verify-bist`, `verify-bist-fault`, `verify-bist-apb`, `verify-bist-apb-fault`, release 1.1 | met |
-| Testbench, coverage | every run passes, at most twelve runs; 90% of lines and branches | 12 of 12 runs and coverage pass | release 1.1 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30); control 95% (19 of 20) | release 1.1 | met |
-| DRC, LVS, routing | no marker beyond a stock block's | the kit's DRC deck passes on 120 of 600 windows that the sign-off drew; LVS and the router's check pass | release 1.1 | met |
-| Crossings, electrical, equivalence, gate-level simulation | pass | pass | release 1.1 | met |
-| Hand-off views | GDS, abstract, netlists, Liberty and SPEF at SS, TT and FF, standalone constraints of each mode, scan chains; each read back by another tool | 20 views, each read back; the standalone constraints give the project's worst paths within 0.001 ps in every mode and corner. On the hand-off SPEF, setup at SS reads -3.2 ps in func and -1.2 ps in bist | `make handoff`, release 1.1 | written; the SPEF's setup at SS is open |
+| SLVT share | at most 32% of cells | 23.1% | `make verify-vt`, final DEF | met |
+| Static IR drop | 3% at 1.25 x the larger case, so 2.4% at the workload | VDD 1.27% at ``u_line0_1``, VSS 1.29% at ``u_line0_0`` (24 bumps, 6 x 4) | release 1.2 | met |
+| Power at the workload | | 76.0 mW, all ten macros at 3 mW (typical corner, estimate) | release 1.2 | |
+| BIST power against the workload | workload is the larger case | 0.80 x the workload (estimate) | `make verify-bist-power`, release 1.2 | met |
+| Scan chains | 16, within 2% of each other | 1,148 to 1,149 flops (0.09%), 3 lockup latches | floorplan check, scan shift simulation | met |
+| Scan wiring | under 10% of signal wire | 3.4% | `make verify-scan-wire`, final DEF | met |
+| BIST on the final netlist through the TAP and APB | all ten macros, within 20,000 cycles, passing | 11,264 cycles through each, pass; a planted fault is found at its macro and address (macro 9, address 17, through both) | `make verify-bist`, `verify-bist-fault`, `verify-bist-apb`, `verify-bist-apb-fault`, release 1.2 | met |
+| Testbench, coverage | every run passes, at most twelve runs; 90% of lines and branches | 12 of 12 runs and coverage pass | release 1.2 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30); control 95% (19 of 20) in the release run, 100% (20 of 20) in the first run, which set mutant 108 aside by the sign-off's rule without a proof | release 1.2 | met |
+| DRC, LVS, routing | no marker beyond a stock block's | the kit's DRC deck passes on 120 of 600 windows that the sign-off drew; LVS and the router's check pass | release 1.2 | met |
+| Crossings, electrical, equivalence, gate-level simulation | pass | pass | release 1.2 | met |
+| Hand-off views | GDS, abstract, netlists, Liberty and SPEF at SS, TT and FF, standalone constraints of each mode, scan chains; each read back by another tool | 20 views, each read back; the SPEF is the sign-off's extraction, and flat timing of the views in OpenSTA gives the sign-off's worst setup and hold slack in every mode and corner within 0.001 ps (setup +13.8 ps at SS in func and bist, hold +9.7 ps at FF) | `make handoff`, release 1.2 | met |
 
 ## Closed and open
 
@@ -110,44 +109,36 @@ reset of one interface and the streams that break the rules; the
 constraints of the three modes; synthesis, floorplan, power grid, scan
 insertion and stitching, placement, clock trees, routing, GDS and the ECO
 stage; the project's own checks, each seen to fail on a bad input; the
-hand-off views with their read-back, the integration notes and the BIST
-programming note. The interface specification bounds the status transfers
+hand-off views with their read-back and flat timing, the integration notes
+and the BIST programming note. The interface specification bounds the status transfers
 in ``clk`` and ``pclk`` (or ``tck``) cycles, says what the status registers
 show after ``presetn`` or ``trst_n`` alone, and gives the outcome of each
-broken stream. Release 1.1 (1f06d82) is signed off with SIGNOFF PASS, and
-the pending list is empty. The closure work is recorded class by class in
-`runs/` (IR drop, setup, routing, electrical, crossings, mutants,
-streams), and the releases in the run records Release 1.0, Release 1.1
-attempt and Release 1.1.
+broken stream. Release 1.2 (d559e24) is signed off with SIGNOFF PASS and
+passes the release bars, and the pending list is empty. The closure work is
+recorded class by class in `runs/` (IR drop, setup, routing, electrical,
+crossings, mutants, streams, clock tree, hand-off), and the releases in the
+run records Release 1.0, Release 1.1 attempt, Release 1.1 and Release 1.2.
 
 Open:
 
-* Release 1.1 itself keeps the open points that main closes (section Main
-  after release 1.1). Its hand-off SPEF is the layout tool's extraction,
-  which reads the worst setup path 6.4 ps worse than the sign-off's, so
-  the flat timing of its views misses setup at SS by 3.2 ps in func and
-  1.2 ps in bist. Its setup margin of 3.2 ps rests on useful skew set by
-  hand at four macro clock pins. Its netlist carries a floorplan-stage edit
-  of the APB reset bypass. Its layout ran at four threads, since the stages
-  set their own count, and not at the eight that its make call named.
-* Main's figures come from development runs and the rehearsal named above,
-  not from a release. Release 1.2 (`make signoff`, `make handoff` and
-  `signoff run signoff/skopelos_ed.toml --release` from one clean checkout)
-  is still to be run.
 * The state loop's placed slack moves by up to 16 ps between syntheses of
   the flat netlist, with any change to the RTL text (run record Synthesis
-  and the state loop). The clock tree stage balances each build's loop, but
-  the margin left after routing follows the draw.
+  and the state loop; -16.2 ps at placement in release 1.2). The clock tree
+  stage balances each build's loop, but the margin left after routing
+  follows the draw.
 * Survivors 2, 17, 28 and, in the control draw, 108 change logic that no
   legal stream reaches (run records Mutant draw on the bench, second and
-  third round). Survivor 28 is a compare in the context model (``dr ==
-  2`` for chain position 1 in ``far_base_hit``) that looks redundant; the
-  RTL keeps it.
+  third round). In the first sign-off run of release 1.2 the sign-off
+  command set 108 aside by its own rule, without a proof, and redrew; the
+  release run counts it as a survivor, and the bench does not catch it. Survivor 28 is a compare in the context model (``dr == 2`` for chain
+  position 1 in ``far_base_hit``) that looks redundant; the RTL keeps it.
 * Throughput meets 1.5 symbols a cycle on the 4x4 to 32x32 workload (1.512),
   but content coded only in 4x4 blocks gives 1.226 and 64-point blocks
   1.138 (review rows R2 and R3).
-* Hold closes with 9.2 ps at FF. Setup and hold rest on the macros'
-  typical-only views.
+* Hold closes with 9.7 ps at FF, on a path from input ``paddr[3]``. Setup
+  and hold rest on the macros' typical-only views.
+* The sign-off's DRC deck runs on 120 of the die's 600 windows, which the
+  sign-off draws; the other 480 are not checked in one run.
 * The status bound over APB holds only while two ``pclk`` cycles last
   longer than three ``clk`` cycles, and the TAP's status copy has no reset:
   the word from before ``trst_n`` stays in it until the first transfer,
@@ -184,8 +175,8 @@ bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
 that passed and failed, and takes 20 to 25 minutes (24 minutes in a
-clean-clone run of aadd271 with only PATH and an empty HOME set, beside a
-layout run and a sign-off extraction; 20 minutes for d77867d alone).
+clean-clone run of d559e24 with only PATH and an empty HOME set, beside the
+layout of release 1.2; 20 minutes for d77867d alone).
 
 | Target | What it does |
 |---|---|
@@ -200,17 +191,16 @@ layout run and a sign-off extraction; 20 minutes for d77867d alone).
 | `make layout-picture` | the picture above, from the final DEF |
 | `make signoff` | everything from the sources to GDS, the sign-off's extraction and the ECO, the project's checks on the final design, then the sign-off command |
 
-`make signoff` takes about three and a half hours and up to 36 GB. The
-layout stages pin eight threads, whatever the make call asks, and the
-sign-off runs eight jobs. For release 1.1 it took 3 hours 25 minutes: layout
-49 minutes, the sign-off's extraction 35, the ECO 8, the project's checks 24
-and the sign-off command 88 (run record Release 1.1). `make handoff`
-then takes about 40 minutes at five jobs alone (64 minutes at three jobs
-beside a sign-off run for release 1.1, before it gained the flat timing
-check) and writes every view into `build/handoff`; the
-integration notes (section Hand-off views) list them and the tool that
-reads each one back. `signoff run signoff/skopelos_ed.toml --release`
-judges the release bars on the same build.
+`make signoff` takes about two and a half to three and a half hours and up
+to 36 GB. The layout stages pin eight threads, whatever the make call asks,
+and the sign-off runs eight jobs. For release 1.2 it took 2 hours 36
+minutes: layout 32 minutes, the sign-off's extraction 22, the ECO 4, the
+project's checks 17 and the sign-off command 81 (run record Release 1.2;
+release 1.1 took 3 hours 25 minutes at four layout threads). `make handoff`
+then took 69 minutes at three jobs beside the release run, and writes every
+view into `build/handoff`; the integration notes (section Hand-off views)
+list them and the tool that reads each one back. `signoff run
+signoff/skopelos_ed.toml --release` judges the release bars on the same build.
 
 ## Tools
 

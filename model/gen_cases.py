@@ -36,22 +36,24 @@ def make_tile(rng, options, symbols, load=True, save=False, cdfs=None):
 
 
 # CASES
-def case_dense(rng):
+# The dense recipes take the symbols a slot as an argument, so that other
+# draws of the same content (--seed, --symbols) can be measured.
+def case_dense(rng, symbols=12000):
     options = model.ContentOptions(density=0.9, sizes=DENSE_SIZES, level_spread=0.5,
                                    golomb_rate=0.02, skip_rate=0.02, advance_rate=0.02)
-    return [[make_tile(rng, options, 12000)], [make_tile(rng, options, 12000)]], {}
+    return [[make_tile(rng, options, symbols)], [make_tile(rng, options, symbols)]], {}
 
 
-def case_dense64(rng):
+def case_dense64(rng, symbols=6000):
     options = model.ContentOptions(density=0.9, sizes=SIZE_64, level_spread=0.5,
                                    golomb_rate=0.02, skip_rate=0.0, advance_rate=0.0)
-    return [[make_tile(rng, options, 6000)], [make_tile(rng, options, 6000)]], {}
+    return [[make_tile(rng, options, symbols)], [make_tile(rng, options, symbols)]], {}
 
 
-def case_dense4(rng):
+def case_dense4(rng, symbols=6000):
     options = model.ContentOptions(density=0.9, sizes=[0], level_spread=0.5,
                                    golomb_rate=0.02, skip_rate=0.02, advance_rate=0.02)
-    return [[make_tile(rng, options, 6000)], [make_tile(rng, options, 6000)]], {}
+    return [[make_tile(rng, options, symbols)], [make_tile(rng, options, symbols)]], {}
 
 
 def case_mix(rng):
@@ -386,10 +388,13 @@ def interleave(rng, slot_beats):
     return beats
 
 
-def build(name):
-    function, seed = CASES[name]
-    rng = random.Random(seed)
-    slots, keeps = function(rng)
+DRAWN = ("dense", "dense64", "dense4")
+
+
+def build(name, seed=None, symbols=None):
+    function, case_seed = CASES[name]
+    rng = random.Random(case_seed if seed is None else seed)
+    slots, keeps = function(rng) if symbols is None else function(rng, symbols)
     slot_beats = []
     for slot, tiles in enumerate(slots):
         model.encode_slot(tiles)
@@ -418,8 +423,8 @@ def write_lines(path, lines):
     path.write_text("\n".join([COMMAND] + lines) + "\n")
 
 
-def write_case(out, name):
-    beats, expected, meta = build(name)
+def write_case(out, name, seed=None, symbols=None):
+    beats, expected, meta = build(name, seed, symbols)
     directory = out / name
     directory.mkdir(parents=True, exist_ok=True)
     lines = []
@@ -438,10 +443,18 @@ def write_case(out, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--seed", type=int,
+                        help="draw the dense cases with this seed instead of their own")
+    parser.add_argument("--symbols", type=int,
+                        help="symbols a slot for the dense cases instead of their own")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args()
+    if args.seed is not None or args.symbols is not None:
+        other = [name for name in args.cases if name not in DRAWN]
+        if other:
+            parser.error(f"--seed and --symbols apply to {', '.join(DRAWN)} only, not {', '.join(other)}")
     for name in args.cases:
-        write_case(Path(args.out), name)
+        write_case(Path(args.out), name, args.seed, args.symbols)
 
 
 if __name__ == "__main__":

@@ -53,3 +53,14 @@ sim: $(TB_BIN)
 		$(MAKE) --no-print-directory -f tb/tb.mk sim-$$run || failed=1; \
 	done; \
 	exit $$failed
+
+# Other draws of the dense recipes (other seeds, and longer tiles of case
+# dense), each measured as the workload runs measure case dense and dense64.
+# Not part of sim: the figures are recorded, not checked against the target.
+THROUGHPUT_DRAWS ?= dense:1-30 dense64:1-30 dense:1-10:24000 dense:1-10:48000 dense:1-10:96000
+THROUGHPUT_JOBS ?= 8
+
+.PHONY: throughput-draws
+throughput-draws: $(TB_BIN)
+	$(MODEL_PYTHON) scripts/throughput_draws.py --bench $(TB_BIN) --out build/throughput \
+		--jobs $(THROUGHPUT_JOBS) $(THROUGHPUT_DRAWS)

@@ -218,7 +218,9 @@ shows the fix holds.
        context 4 (64x64, 32x64, 64x32) decode their base and range symbols
        one a turn, so alone they decode at about one symbol a cycle. Case
        dense64, which adds 16x64 and 64x16 blocks (8,581 of its 12,998
-       symbols in blocks of size context 4), measures 1.14.
+       symbols in blocks of size context 4), measures 1.14. Other draws of
+       the dense64 recipe, with more of their symbols in blocks of size
+       context 4, decode at 0.96 to 1.15.
      - medium
      - None in this revision. The workload keeps the plan's 4x4 to 32x32
        content, and the 64-point rate is reported beside it as an open

@@ -117,8 +117,14 @@ skipped and a fraction *p* of the others decoding pairs, the rate is
 (1 + *p*)(1 − *s*) symbols per cycle. The target of 1.5 needs *p* of at
 least 0.5 without skips and 0.58 with 5% of turns skipped. Peak is two
 symbols a cycle. The workload run measures 1.51 symbols per cycle on case
-dense (section Test vectors). The model's turn-level estimate is in section
-Throughput estimate.
+dense, one draw of the dense recipe at 12,000 symbols a slot (section Test
+vectors). Draws of that recipe at 12,000 symbols a slot decode at 1.46 to
+1.54, 1.49 on average, because each tile's start, its image load above all,
+takes about 5% of such a case. With 48,000 symbols a slot they decode at
+1.55 to 1.57. The target is judged on sustained decoding, on tiles of
+48,000 symbols a slot, where it is met; on tiles of 12,000 symbols a slot
+it is missed (run record Throughput of other draws of the dense recipes).
+The model's turn-level estimate is in section Throughput estimate.
 
 Stage-2 read
 ~~~~~~~~~~~~
@@ -235,7 +241,8 @@ symbols per cycle applies to blocks of 4x4 to 32x32. The 64-point rate
 whose mix holds 64x64, 32x64 and 64x32 blocks with 16x64 and 64x16 blocks
 (section Test vectors). Only 8,581 of its 12,998 symbols are in blocks of
 size context 4. The rest are in its 16x64 and 64x16 blocks, which pair as
-usual, and in block headers.
+usual, and in block headers. Other draws of the dense64 recipe, with more of
+their symbols in blocks of size context 4, decode at 0.96 to 1.15.
 
 Units
 -----

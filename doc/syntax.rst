@@ -930,7 +930,10 @@ Test vectors
 ------------
 
 ``make cases`` writes each case to ``tests/cases/<case>`` from fixed seeds,
-and fails when the result differs from the committed files. Every file is
+and fails when the result differs from the committed files. Other draws of
+the dense recipes, with ``--seed`` and ``--symbols`` of
+``model/gen_cases.py``, are written outside ``tests/cases`` by ``make
+throughput-draws``. Every file is
 read with ``$readmemh`` and starts with a comment line naming the command.
 
 .. list-table::

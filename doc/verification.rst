@@ -114,6 +114,10 @@ is taken, with ``dec_ready`` high throughout and no gap in the source.
      - Case dense, dense coefficients of 4x4 to 32x32 in both slots. Prints
        ``FIGURE symbols_per_cycle`` (symbols of both slots over the cycles)
        and ``FIGURE cycles``, and fails below the specification's 1.5.
+       The case is one draw of its recipe, at 1.512 above the recipe's
+       average of 1.49 at its length, so the run passes where most draws
+       of that length would fail; ``make throughput-draws`` measures other
+       draws (run record Throughput of other draws of the dense recipes).
      - O2, S2
    * - ``dense64``
      - Case dense64, 64x64, 32x64 and 64x32 blocks with 16x64 and 64x16

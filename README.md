@@ -68,7 +68,7 @@ typical-only views (timing derated by 10%), so they are estimates.
 | Setup at TT and FF | | func and bist +262.3 ps at TT, +373.5 ps at FF; shift +762.9 and +803.8 ps | release 1.3 | met |
 | Hold, every mode | 8 ps uncertainty | +24.9 ps at SS, +15.9 ps at TT, +9.2 ps at FF in func, shift and bist | release 1.3 | met |
 | Scan shift at 100 MHz, BIST at 800 MHz | met in every mode | shift +494.3 ps; bist +16.8 ps | release 1.3 | met |
-| Throughput, dense coefficients in both tiles | at least 1.5 symbols a cycle | 1.512 (case dense, 4x4 to 32x32); 1.226 (case dense4, 4x4 only); 1.138 (case dense64: 64x64, 32x64 and 64x32 with 16x64 and 64x16; size context 4 alone decodes at about one symbol a cycle) | release 1.3, bench | met for the workload, open for the other two |
+| Throughput, dense coefficients in both tiles | at least 1.5 symbols a cycle | 1.512 is the draw of case dense (4x4 to 32x32, 12,000 symbols a slot). Draws of its recipe at 12,000 symbols a slot decode at 1.46 to 1.54, 1.49 on average, because each tile's start, its image load above all, takes about 5% of such a case. With 48,000 symbols a slot they decode at 1.55 to 1.57. 1.226 is case dense4 (4x4 only; its draws 1.21 to 1.24). 1.138 is case dense64 (64x64, 32x64 and 64x32 with 16x64 and 64x16; size context 4 alone decodes at about one symbol a cycle); other draws of the dense64 recipe, with more of their symbols in blocks of size context 4, decode at 0.96 to 1.15 | release 1.3, bench; other draws: run record Throughput of other draws of the dense recipes, at 7e97043 | met in sustained decoding, on tiles of 48,000 symbols a slot; missed on tiles of 12,000 symbols a slot (1.49 on average, 20 of 30 draws below 1.5); open for dense4 and dense64 |
 | Size | the size check allows 1.5 x the setting of 100,000 cells; planned at about 111,000 | about 117,520 cells in the size check (1.1752e+05), 118,484 from synthesis | release 1.3 | met |
 | Outline | 3:2, die at most 56,250 um2 | die 290.41 x 193.59 um (56,221 um2), core 283.93 x 189.27 um | floorplan check, final DEF | met |
 | Utilization | 56% | 56.9% (cells, taps and macros over the core) | floorplan check, final DEF | met |
@@ -102,7 +102,7 @@ show after ``presetn`` or ``trst_n`` alone, and gives the outcome of each
 broken stream. Release 1.3 (d3df25b) is signed off with SIGNOFF PASS and
 passes the release bars, and the pending list is empty. The closure work is
 recorded class by class in `runs/` (IR drop, setup, routing, electrical,
-crossings, mutants, streams, clock tree, hand-off), and the releases in the
+crossings, mutants, streams, clock tree, hand-off, throughput), and the releases in the
 run records Release 1.0, Release 1.1 attempt, Release 1.1, Release 1.2
 and Release 1.3.
 
@@ -120,11 +120,20 @@ Open:
   before the RTL change of release 1.3, is a compare in the context model
   (``dr == 2`` for chain position 1 in ``far_base_hit``) that looks
   redundant; the RTL keeps it.
-* Throughput meets 1.5 symbols a cycle on the 4x4 to 32x32 workload (1.512,
-  case dense), but content coded only in 4x4 blocks gives 1.226 (case
-  dense4) and case dense64 1.138, a mix of 64x64, 32x64 and 64x32 blocks
-  with 16x64 and 64x16; blocks of size context 4 alone decode at about one
-  symbol a cycle (review rows R2 and R3).
+* Throughput of 4x4 to 32x32 dense content meets 1.5 symbols a cycle in
+  sustained decoding, on tiles of 48,000 symbols a slot (1.55 to 1.57 over
+  ten draws), but misses it on tiles of 12,000 symbols a slot: draws of
+  case dense's recipe at that length give 1.46 to 1.54, 1.49 on average,
+  20 of 30 below 1.5, because each tile's start, its image load above all,
+  takes about 5% of such a case. 1.512 is the draw of case dense, on which
+  the bench's workload run passes (run record Throughput of other draws of
+  the dense recipes).
+* Content coded only in 4x4 blocks gives 1.226 (case dense4; its draws
+  1.21 to 1.24) and case dense64 1.138, a mix of 64x64, 32x64 and 64x32
+  blocks with 16x64 and 64x16; other draws of the dense64 recipe, with
+  more of their symbols in blocks of size context 4, decode at 0.96 to
+  1.15, and blocks of size context 4 alone at about one symbol a cycle
+  (review rows R2 and R3).
 * Hold closes with 9.2 ps at FF, on a path inside the context model of
   tile slot 0. Setup and hold rest on the macros' typical-only views.
 * The sign-off's DRC deck runs on 120 of the die's 600 windows, which the
@@ -181,6 +190,7 @@ passed, 0 failed), and 24 minutes for d559e24 beside the layout of release
 |---|---|
 | `make model`, `make cases` | reference model self-test and throughput estimate; regenerate the test vectors |
 | `make sim`, `make sim-NAME` | the testbench's twelve runs on the RTL (some of several parts) |
+| `make throughput-draws` | other draws of the dense recipes, and longer dense tiles, measured by the bench as the workload runs measure (not part of the test command; 1 to 2 minutes) |
 | `make synth`, `make counts` | synthesis at the slow corner, cells by unit |
 | `make place` | floorplan, scan swap, power grid, scan stitch, placement |
 | `make gds`, `make eco` | clock tree, routing, finish, GDS; one ECO round |

@@ -182,7 +182,7 @@ bump feed points match the placed power grid. The model, RTL and sign-off
 steps run beside synthesis and placement, and the checks of the placed
 design run together once placement ends. It ends with a count of the steps
 that passed and failed, and takes 15 to 25 minutes in clean-clone runs
-with only PATH and an empty HOME set: 17 minutes for ff468c4 alone (10
+with only PATH and an empty HOME set: 18 minutes for e54d28d alone (10
 passed, 0 failed), and 24 minutes for d559e24 beside the layout of release
 1.2.
 
